@@ -1,0 +1,571 @@
+HEMERA-RTS specification
+========================
+
+HEMERA-RTS synthesizes the radar echo of a rotating target. For every pulse it
+turns a scene of up to 4,096 point scatterers into one range line of 512
+complex samples, convolved with a 64-tap chirp, and streams the line to the
+playback DAC. It runs on a 100 MHz core clock in IHP SG13G2.
+
+The design has two levels. The top level ``hemera`` holds the scene and phase
+memories, the per-scatterer pipeline and the echo port. Four copies of the
+hardened range-slice partition ``hemera_slice`` (``u_slice0`` to
+``u_slice3``) each accumulate and convolve 128 bins of the line. The
+requirements are the HEMERA-RTS requirements document, cited here as the
+specification's limits. This page is the plan: it fixes the arithmetic, the
+timing of the pulse, the register map, the resets and the floorplan, and gives
+every number that verification needs once. Port-level behaviour is in the
+interface description (``doc/interface.rst``).
+
+Data flow
+---------
+
+You load the scene and the quarter-wave table through the load port, and the
+chirp taps through the control ring. You then send one motion word per pulse.
+For each pulse the top reads scatterers 0 to N-1 from the four scatterer
+banks, one per cycle. Each scatterer becomes one contribution, a range bin and
+a complex value, which is broadcast to the four slices in the same cycle. The
+slice whose window holds the bin adds the value into its accumulation bank.
+After the last contribution the top sends an end token, the slices swap their
+ping-pong banks and convolve the finished line with their chirp while the next
+pulse accumulates. The top streams the 512 outputs in range order, slice 0
+first.
+
+Formats
+-------
+
+All fields are two's complement unless marked unsigned. Bit ranges are given
+LSB first within their word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - fields
+     - scaling
+   * - scatterer, load beat 0
+     - x[15:0], y[31:16]
+     - signed, 1/128 bin
+   * - scatterer, load beat 1
+     - amplitude[15:0], start phase[31:16]
+     - unsigned Q0.16; phase unsigned, 2π/65536
+   * - scatterer bank word (64 bit)
+     - beat 0 in [31:0], beat 1 in [63:32]
+     -
+   * - motion word
+     - aspect[15:0], range offset[47:16], count[63:48]
+     - aspect unsigned 2π/65536; offset signed Q16.16 bins; count unsigned
+   * - phase table word i (256 words)
+     - sin(πi/512)[15:0], cos(πi/512)[31:16]
+     - signed Q1.15
+   * - contribution (42 bits)
+     - valid, bin[8:0], I[15:0], Q[15:0]
+     - Q1.15
+   * - slice bank word
+     - I[15:0], Q[31:16]
+     - saturating Q1.15
+   * - tap word k (64x64 SRAM word k)
+     - I[15:0], Q[31:16]; bits 63:32 never written
+     - Q1.15
+   * - echo word
+     - I[15:0], Q[31:16]
+     - Q1.15 after the output shift
+
+The standard table holds round(32767·sin(πi/512)) and round(32767·cos(πi/512)).
+The table is loaded by you, so any content is legal, and the arithmetic below
+is defined on whatever the table holds.
+
+Arithmetic
+----------
+
+The reference model in ``model/`` implements this section bit for bit, and the
+RTL must match it exactly. ``>>>`` is an arithmetic (floor) shift, ``sat16``
+clamps to [-32768, 32767], and ``neg16(v)`` is -v except that -32768 gives
+32767.
+
+Quadrant fold
+~~~~~~~~~~~~~
+
+A 10-bit angle index a (1,024 points a turn) selects table word
+i = a[7:0] and quadrant q = a[9:8]. With (s, c) the sine and cosine fields of
+word i, the fold gives cosine C and sine S:
+
+.. list-table::
+   :header-rows: 1
+
+   * - q
+     - C
+     - S
+   * - 0
+     - c
+     - s
+   * - 1
+     - neg16(s)
+     - c
+   * - 2
+     - neg16(c)
+     - neg16(s)
+   * - 3
+     - s
+     - neg16(c)
+
+Aspect
+~~~~~~
+
+The aspect A is read once per pulse, before its first scatterer. The fold of
+a = A[15:6] gives (c0, s0). The six bits that the table does not resolve
+refine it to first order:
+
+- d = A[5:0], and δ = (d · 411775) >> 8, which is δ in units of 2^-24 rad
+  (411775 = round(2π·2^16)).
+- cos_a = sat16(c0 - ((s0·δ + 2^23) >>> 24))
+- sin_a = sat16(s0 + ((c0·δ + 2^23) >>> 24))
+
+Without the refinement the aspect would move in steps of 0.35 degrees.
+
+Range and bin
+~~~~~~~~~~~~~
+
+For a scatterer with x, y, amplitude m and start phase φ0, and a motion word
+with offset O:
+
+- r = ((x·cos_a + y·sin_a) >>> 6) + O, a signed range in units of 2^-16 bin
+  (x·cos_a is 2^-22 bin; the shift is a floor).
+- bin = r >>> 16. The contribution is valid when 0 ≤ bin ≤ 511. An invalid
+  contribution is dropped but still takes its cycle.
+
+Carrier phase
+~~~~~~~~~~~~~
+
+K is the unsigned 24-bit ring setting in turns per bin, Q4.20.
+
+- f = ((K · (r mod 2^25)) >> 20) mod 2^16, the fraction of a turn in units
+  of 2^-16. Only the low 25 bits of r take part, which is exact for every valid
+  bin, since a valid r lies in [0, 2^25).
+- φ = (φ0 + f) mod 2^16
+- a = ((φ + 32) >> 6) mod 1024, the phase rounded to 10 bits.
+- The fold of a gives (C, S).
+- I = (m·C + 2^15) >>> 16 and Q = (m·S + 2^15) >>> 16, with m unsigned.
+  Both always fit in 16 bits.
+
+Accumulation
+~~~~~~~~~~~~
+
+Slice k (k = ``slice_id``) owns bins 128k to 128k+127. A valid contribution
+with w = bin - 128k + 63 in [0, 190] is added to window word w of the bank
+that accumulates the current pulse: I and Q each by a saturating 16-bit add,
+sat16(old + new). Contributions are applied in scatterer order, which matters
+once a sum saturates. Every window word is zero when a pulse starts.
+
+Convolution
+~~~~~~~~~~~
+
+With X[w] the finished window (X[191] reads as zero) and h[k] the slice's
+taps, output j (0 to 127) is
+
+- acc_I[j] = Σ (hI[k]·XI[j+63-k] - hQ[k]·XQ[j+63-k]) for k = 0 to 63
+- acc_Q[j] = Σ (hI[k]·XQ[j+63-k] + hQ[k]·XI[j+63-k])
+
+at full precision (38 bits, no overflow is possible). With the output shift
+S (0 to 31) that was latched for this line, each part becomes
+sat16((acc + R) >>> S), where R = 2^(S-1) for S > 0 and 0 for S = 0.
+
+Echo order
+~~~~~~~~~~
+
+Echo sample n of a line (0 to 511) is output n mod 128 of slice n >> 7, which
+is range bin n.
+
+Pulse timing
+------------
+
+Count and end token
+~~~~~~~~~~~~~~~~~~~
+
+The count N of a motion word is read as min(count, 4096). After the N
+contributions the top sends the end token ``bcast_end`` in a cycle of its own,
+with ``bcast_valid`` low and the line's output shift in ``bcast_data[4:0]``. A
+count of 0 sends the token alone and gives a line of zeros. Each slice swaps
+its banks at the token and stores the shift with the finished bank until that
+bank's convolution starts, so a shift always scales the pulse whose motion
+word latched it.
+
+Convolver
+~~~~~~~~~
+
+The convolver computes P = ``TAPS_PER_CYCLE`` adjacent outputs at once.
+Group g holds outputs gP to gP+P-1 and takes 64+P-1 cycles. In cycle t it reads
+sample X[gP+63+P-1-t] on port A of the finished bank and, from t = P-1 on,
+tap h[t-P+1]. Lane l multiplies the tap with the sample delayed by l cycles,
+so a delay line P-1 deep feeds the lanes. The line takes
+C(P) = ⌈128/P⌉·(64+P-1) cycles: 8,192 at P=1, 4,160 at P=2 and 2,838 at P=3.
+
+Output j is written back to window word j on port B, since no later output
+reads that sample. Outputs past 127 (the third lane of the last group at P=3)
+are discarded. While the convolution runs, the echo stream reads finished
+outputs on port B in the cycles that write-back leaves free. Once it has
+ended, the stream reads on port A and port B writes zeros to words 128 to 190
+and then to each word that the stream has read, at least one cycle behind its
+read. The bank is free again once all 191 words are zero and its 128 outputs
+have left.
+
+Bank timing and period
+~~~~~~~~~~~~~~~~~~~~~~
+
+A pulse occupies its bank from its first contribution until slice 3's last
+sample has left. Slice 0 streams during its convolution, at the rate that the
+convolver produces outputs, and slices 1 to 3 stream after it at one sample a
+cycle. With G the top's gap between pulses (the aspect read and the pipeline
+drain, about 20 cycles) and D the pipeline from the scatterer read to the
+slice bank (about 20 cycles), the period T is the largest of three bounds:
+
+- reader: N + G
+- convolver: C(P)
+- banks: (N + D + C(P) + 384) / 2, since a bank is used again two pulses later
+
+.. list-table::
+   :header-rows: 1
+
+   * - P
+     - C(P)
+     - reader
+     - banks
+     - period T (N = 4,096)
+   * - 1
+     - 8,192
+     - 4,116
+     - 6,346
+     - 8,192
+   * - 2
+     - 4,160
+     - 4,116
+     - 4,330
+     - 4,330 (mean)
+   * - 3
+     - 2,838
+     - 4,116
+     - 3,669
+     - 4,116
+
+The first echo sample of a pulse leaves when slice 0 has finished its first
+group, about N + D + 64 + P cycles after the motion word, provided that the
+previous line has left by then. At P=2 it has not in every second pulse: the
+bank bound and the convolver bound alternate, pulses start 4,160 and 4,520
+cycles apart, and every second line waits for its predecessor, so its latency
+is about 4,520 cycles against the limit of 4,400. At P=3 the reader bound
+holds every pulse, and the latency is about 4,200 cycles. The choice of P and
+the measured figures are in the run records (``runs/``).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - use
+     - macro
+     - count
+     - wrapper
+   * - top
+     - scatterer banks, index i in bank i[11:10] at address i[9:0]
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 4
+     - ``hemera_sram_1p_1024x64``
+   * - top
+     - quarter-wave table
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1
+     - ``hemera_sram_1p_256x32``
+   * - slice
+     - ping-pong banks A and B
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 2
+     - ``hemera_sram_2p_256x32``
+   * - slice
+     - chirp taps
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - ``hemera_sram_1p_64x64``
+
+Each wrapper registers the address, data, bit mask and enables of each port in
+front of the macro, so a read returns data in the second cycle after its
+request. The address and data registers have no reset, and the enables are
+cleared synchronously. The read data is not registered inside the wrapper. The
+DLY pins are tied to 1, the bit masks to all ones except the tap SRAM's bits
+63:32, and the BIST pins are inactive.
+
+The scatterer banks, the table and the tap SRAM keep their contents through a
+core reset. Every register whose value can reach the address, data or enables
+of these memories resets synchronously, from the sampled reset described under
+Resets, so a reset asserted during a write never corrupts another word. The
+slice banks are swept to zero after every core reset.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+     - uncertainty (hold, setup)
+   * - core
+     - ``clk``
+     - 10 ns
+     - 40 ns
+     - 0.05 ns, 0.3 ns
+   * - ring
+     - ``ring_clk``
+     - 40 ns
+     - 40 ns
+     - 0.05 ns, 1.0 ns
+
+``ring_clk`` is asynchronous to ``clk``. The modes are ``func`` and ``shift``
+(scan shift at 25 MHz, with ``scan_en`` = 1 and ``test_mode`` = 1 by case
+analysis). Full scan is used, with each chain inside one clock domain and one
+instance, so no lockup latches are needed. Each instance has two chains, one
+on ``clk`` and one on ``ring_clk``. At the top, ``scan_in[0]`` and
+``scan_in[1]`` are the top's own chains and ``scan_in[2+2k]`` and
+``scan_in[3+2k]`` are slice k's, likewise for ``scan_out``.
+
+Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``hemera_clock_gate``,
+with the test enable on ``test_mode``. The convolver's lanes in each slice and
+the top's scatterer pipeline are gated while idle.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Each is asserted
+asynchronously and released through a two-flop synchronizer in every
+instance. The synchronizers are bypassed in test mode. Next to it each
+instance samples ``rst_n`` through two plain flip-flops without a reset, and
+the logic in the fan-in of a retained memory resets synchronously from that
+sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+   * - ``rst_n`` alone
+     - 8 ``clk`` cycles
+     - the core logic of every instance; echo lines in flight are lost, the
+       slice banks are swept (256 cycles), and the core asks the ring for the
+       applied settings
+   * - ``ring_rst_n`` alone
+     - 8 ``ring_clk`` cycles
+     - the ring nodes and staging registers; a frame in flight is lost, and
+       the top's ring applies the default settings as a set
+   * - both
+     - each at its own minimum
+     - both of the above
+
+After ``rst_n`` rises, ``load_ready`` and ``motion_ready`` stay low until the
+applied settings have arrived from the ring and every slice has swept its
+banks. The memories keep their contents, and a load starts again at the
+default target and address. After ``ring_rst_n`` rises alone, the core runs on
+with the default settings from the next motion word that it accepts, and a
+load in progress continues where it was. No port accepts a transfer while the
+logic behind it is in reset.
+
+Control ring
+------------
+
+The ring is an 8-bit register path on ``ring_clk`` with a frame start bit. It
+runs from ``ring_in_*`` through the top's node (node 0) and the nodes of
+slices 0 to 3 (nodes 1 to 4), then through one register in the top to
+``ring_out_*``. Each node is one register stage, so a byte leaves six cycles
+after it enters. A frame is four bytes, the first marked by the start bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0, header
+     - [7] write (1) or read (0), [6:3] zero, [2:0] node
+   * - 1
+     - register address
+   * - 2
+     - write data, or for a read the data that the node puts in
+   * - 3, status
+     - [0] served, set by the node that performed the access; other bits pass
+
+A node serves a frame whose node field is its own and whose address it
+implements. A write stores byte 2. A read replaces byte 2 with the register's
+value. An apply is served only when it starts a transfer; while that node's
+previous transfer of the same kind is still pending, the frame passes
+unserved and you repeat it. A frame to an unmapped address passes unchanged.
+
+Top registers (node 0)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - default
+     - function
+   * - 0x00
+     - K0
+     - read/write
+     - 0x00
+     - K[7:0]
+   * - 0x01
+     - K1
+     - read/write
+     - 0x00
+     - K[15:8]
+   * - 0x02
+     - K2
+     - read/write
+     - 0x00
+     - K[23:16]
+   * - 0x03
+     - SHIFT
+     - read/write
+     - 0x0F
+     - [4:0] output shift S
+   * - 0x04
+     - PULSE_APPLY
+     - write
+     -
+     - moves K and SHIFT to the core as one set
+   * - 0x08
+     - LOAD_TARGET
+     - read/write
+     - 0x00
+     - [0] 0 for the scatterer banks, 1 for the table
+   * - 0x09
+     - LOAD_ADDR0
+     - read/write
+     - 0x00
+     - start address [7:0]
+   * - 0x0A
+     - LOAD_ADDR1
+     - read/write
+     - 0x00
+     - start address [11:8] in [3:0]
+   * - 0x0B
+     - LOAD_APPLY
+     - write
+     -
+     - moves target and start address to the load, which restarts there
+   * - 0x0C
+     - STATUS
+     - read
+     -
+     - [0] pulse set pending, [1] load set pending, [2] core ready
+
+Reads of an apply address return 0. The start address counts scatterers
+(0 to 4,095) or table words (0 to 255, bits [7:0]).
+
+Slice registers (node 1 + k)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - default
+     - function
+   * - 0x00
+     - TAP_INDEX
+     - read/write
+     - 0x00
+     - [5:0] tap number, incremented by each served TAP_APPLY
+   * - 0x01 to 0x04
+     - TAP0 to TAP3
+     - read/write
+     - 0x00
+     - tap word bytes: I[7:0], I[15:8], Q[7:0], Q[15:8]
+   * - 0x05
+     - TAP_APPLY
+     - write
+     -
+     - moves TAP_INDEX and the tap word to the core
+   * - 0x0C
+     - STATUS
+     - read
+     -
+     - [0] tap write pending
+
+A slice's core writes a transferred tap into its tap SRAM only between lines,
+before it starts the next convolution, so a line never mixes two chirps.
+
+Settings transfer
+~~~~~~~~~~~~~~~~~
+
+An apply copies the staging registers into a holding register without a
+reset and raises a request. The core samples the request through a two-flop
+synchronizer, takes the held word, and answers with an acknowledge that the
+ring samples the same way. The four-phase handshake ends when both are low
+again, and the transfer is pending until then. The top runs one such
+transfer for the pulse set {K, SHIFT} and one for the load set {target, start
+address}. Each slice runs one for its tap writes.
+
+The core keeps its copy of the pulse set, and the top latches it into the
+pulse when it accepts a motion word. After a core reset the core raises a
+request of its own through a synchronizer, and the ring answers with a
+transfer of the last applied pulse set. After a ring reset the ring applies
+its default pulse set. The load set moves only by LOAD_APPLY.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - load against a pulse
+     - the pulse wins: ``load_ready`` is low from the acceptance of a motion
+       word until its end token has been sent
+   * - motion word against a half-done scatterer load
+     - the word is accepted; the scatterer is written when its second beat is
+       accepted, after the pulse
+   * - pulse set transfer against a pulse
+     - a pulse uses the set that the core held when its motion word was
+       accepted
+   * - tap write against a convolution
+     - the tap is written before the next line starts
+   * - several contributions on one bin
+     - each is added in scatterer order, one per cycle, with saturation
+   * - an apply while a transfer of its kind is pending
+     - the frame passes unserved
+   * - LOAD_APPLY during a load
+     - the load restarts at the new target and address with beat 0
+
+Floorplan and clocking
+----------------------
+
+The floorplan is recomputed from the first synthesis at the chosen P and is
+given, with its derivation, in ``doc/floorplan.rst`` once that run exists.
+The plan's figures are these. Utilization is the flat figure, every standard
+cell and SRAM of all five instances over the top's core area, and is 52% on
+the synthesized netlists. Slices stack on the east side, slice 0 at the
+south, with plain channels of at most 40 um. The scatterer banks form a column
+at the west edge, with the table at its south end, the top pipeline in the
+spine between the banks and the slices, and a strip along the east edge for
+the echo port. Clock, ring, reset and test pins are on the south edge.
+
+The ``clk`` tree is a trunk from the south pin with taps for the bank column,
+the spine, the east strip and each slice's clock pin. At the slow corner the
+top's port registers are reached in at most 2.0 ns, each slice pin in about
+1.0 ns and its registers about 1.5 ns later, and every flop or SRAM clock pin
+in at most 5.1 ns. Skew stays within 0.8 ns inside the top and inside each
+slice, measured flat, SRAM pins included. SRAM clock pins lead the registers
+around them by about 0.5 ns, and every driven SRAM input gets one delay cell
+for its 1.0 ns of hold at the slow corner.
+
+Slices route signals on Metal1 to Metal5 and put their supply pins on
+TopMetal1. The top routes signals up to TopMetal1 and puts horizontal
+TopMetal2 straps over everything. The 3% static drop is shared as 1.5% for
+the top and 1.5% for each slice.
