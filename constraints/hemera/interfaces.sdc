@@ -1,0 +1,41 @@
+# HEMERA-RTS top level, interfaces for every mode
+
+source constraints/common.sdc
+
+# Scatterer load, west edge, 4.0 ns from the clock pin
+set_input_delay -clock clk -max 4.0 [get_ports {load_valid load_data[*]}]
+set_input_delay -clock clk -min 0.0 [get_ports {load_valid load_data[*]}]
+set_output_delay -clock clk -max 4.0 [get_ports load_ready]
+set_output_delay -clock clk -min 0.0 [get_ports load_ready]
+
+# Motion word, west edge, 5.0 ns
+set_input_delay -clock clk -max 5.0 [get_ports {motion_valid motion_data[*]}]
+set_input_delay -clock clk -min 0.0 [get_ports {motion_valid motion_data[*]}]
+set_output_delay -clock clk -max 5.0 [get_ports motion_ready]
+set_output_delay -clock clk -min 0.0 [get_ports motion_ready]
+
+# Echo output, east edge, 6.5 ns on data and on its ready
+set_input_delay -clock clk -max 6.5 [get_ports echo_ready]
+set_input_delay -clock clk -min 0.0 [get_ports echo_ready]
+set_output_delay -clock clk -max 6.5 [get_ports {echo_valid echo_data[*]}]
+set_output_delay -clock clk -min 0.0 [get_ports {echo_valid echo_data[*]}]
+
+# Control ring, south edge, 18 ns on the ring clock
+set_input_delay -clock ring_clk -max 18.0 [get_ports {ring_in_start ring_in_data[*]}]
+set_input_delay -clock ring_clk -min 0.0 [get_ports {ring_in_start ring_in_data[*]}]
+set_output_delay -clock ring_clk -max 18.0 [get_ports {ring_out_start ring_out_data[*]}]
+set_output_delay -clock ring_clk -min 0.0 [get_ports {ring_out_start ring_out_data[*]}]
+
+# Test ports, south edge
+# Even chains run on clk and odd chains on ring_clk. scan_en and test_mode are timed against clk with a short budget,
+# because in the flow they stay free and fan out to every flop. The chain ports get 4.0 ns, a tenth of the shift period.
+set_input_delay -clock clk -max 2.0 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk -min 0.0 [get_ports {scan_en test_mode}]
+set_input_delay -clock clk -max 4.0 [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8]}]
+set_input_delay -clock clk -min 0.0 [get_ports {scan_in[0] scan_in[2] scan_in[4] scan_in[6] scan_in[8]}]
+set_input_delay -clock ring_clk -max 4.0 [get_ports {scan_in[1] scan_in[3] scan_in[5] scan_in[7] scan_in[9]}]
+set_input_delay -clock ring_clk -min 0.0 [get_ports {scan_in[1] scan_in[3] scan_in[5] scan_in[7] scan_in[9]}]
+set_output_delay -clock clk -max 4.0 [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8]}]
+set_output_delay -clock clk -min 0.0 [get_ports {scan_out[0] scan_out[2] scan_out[4] scan_out[6] scan_out[8]}]
+set_output_delay -clock ring_clk -max 4.0 [get_ports {scan_out[1] scan_out[3] scan_out[5] scan_out[7] scan_out[9]}]
+set_output_delay -clock ring_clk -min 0.0 [get_ports {scan_out[1] scan_out[3] scan_out[5] scan_out[7] scan_out[9]}]
