@@ -120,7 +120,11 @@ refine it to first order:
 - cos_a = sat16(c0 - ((s0·δ + 2^23) >>> 24))
 - sin_a = sat16(s0 + ((c0·δ + 2^23) >>> 24))
 
-Without the refinement the aspect would move in steps of 0.35 degrees.
+Without the refinement the aspect would move in steps of 0.35 degrees. With
+it, cos_a and sin_a lie within 1.5 LSB of exact trigonometry for every
+aspect: 0.5 LSB from the table's rounding, 0.5 LSB from the correction's and
+0.6 LSB from the second-order term that a first-order step leaves out.
+``model/check_aspect.py`` measures 1.49 LSB over all 65,536 aspects.
 
 Range and bin
 ~~~~~~~~~~~~~
@@ -165,7 +169,8 @@ taps, output j (0 to 127) is
 - acc_I[j] = Σ (hI[k]·XI[j+63-k] - hQ[k]·XQ[j+63-k]) for k = 0 to 63
 - acc_Q[j] = Σ (hI[k]·XQ[j+63-k] + hQ[k]·XI[j+63-k])
 
-at full precision (38 bits, no overflow is possible). With the output shift
+at full precision. The sums need 39 bits, because acc_Q reaches +2^37 when
+every tap and every window word is -32768-32768j. With the output shift
 S (0 to 31) that was latched for this line, each part becomes
 sat16((acc + R) >>> S), where R = 2^(S-1) for S > 0 and 0 for S = 0.
 
@@ -218,7 +223,7 @@ cycle. With G the top's gap between pulses (the aspect read and the pipeline
 drain, about 20 cycles) and D the pipeline from the scatterer read to the
 slice bank (about 20 cycles), the period T is the largest of three bounds:
 
-- reader: N + G
+- reader: N + G, where G is 24 cycles in the RTL
 - convolver: C(P)
 - banks: (N + D + C(P) + 384) / 2, since a bank is used again two pulses later
 
@@ -232,19 +237,19 @@ slice bank (about 20 cycles), the period T is the largest of three bounds:
      - period T (N = 4,096)
    * - 1
      - 8,192
-     - 4,116
+     - 4,120
      - 6,346
      - 8,192
    * - 2
      - 4,160
-     - 4,116
+     - 4,120
      - 4,330
      - 4,330 (mean)
    * - 3
      - 2,838
-     - 4,116
+     - 4,120
      - 3,669
-     - 4,116
+     - 4,120
 
 The first echo sample of a pulse leaves when slice 0 has finished its first
 group, about N + D + 64 + P cycles after the motion word, provided that the
@@ -252,8 +257,11 @@ previous line has left by then. At P=2 it has not in every second pulse: the
 bank bound and the convolver bound alternate, pulses start 4,160 and 4,520
 cycles apart, and every second line waits for its predecessor, so its latency
 is about 4,520 cycles against the limit of 4,400. At P=3 the reader bound
-holds every pulse, and the latency is about 4,200 cycles. The choice of P and
-the measured figures are in the run records (``runs/``).
+holds every pulse, and the latency is about 4,200 cycles. The workload bench
+confirms both. At P=2 successive motion words were accepted 4,120 to 4,559
+cycles apart and the latency reached 4,658 cycles. At P=3 every pulse took
+4,120 cycles and the latency was 4,221 cycles. P is therefore 3, and the run
+records (``runs/``) give the cell counts and the runs.
 
 Memories
 --------
@@ -398,7 +406,11 @@ A node serves a frame whose node field is its own and whose address it
 implements. A write stores byte 2. A read replaces byte 2 with the register's
 value. An apply is served only when it starts a transfer; while that node's
 previous transfer of the same kind is still pending, the frame passes
-unserved and you repeat it. A frame to an unmapped address passes unchanged.
+unserved and you repeat it. A frame to an unmapped address passes unchanged. A write to a field ignores the
+bits above its width, and a read returns them as 0. A write to STATUS passes
+unserved, and a read of an apply address is served and returns 0. Send no
+frame in the first two ``ring_clk`` cycles after ``ring_rst_n`` rises, since
+the node is still held by its reset synchronizer.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -480,7 +492,7 @@ Slice registers (node 1 + k)
      - TAP_INDEX
      - read/write
      - 0x00
-     - [5:0] tap number, incremented by each served TAP_APPLY
+     - [5:0] tap number, incremented by each served TAP_APPLY, from 63 to 0
    * - 0x01 to 0x04
      - TAP0 to TAP3
      - read/write
@@ -498,7 +510,9 @@ Slice registers (node 1 + k)
      - [0] tap write pending
 
 A slice's core writes a transferred tap into its tap SRAM only between lines,
-before it starts the next convolution, so a line never mixes two chirps.
+before it starts the next convolution, so a line never mixes two chirps. The
+tap apply stays pending until the tap is in the SRAM. A core reset in that
+time loses the tap, and STATUS then reads 0, so write it again.
 
 Settings transfer
 ~~~~~~~~~~~~~~~~~
@@ -531,6 +545,8 @@ Requests that meet
    * - motion word against a half-done scatterer load
      - the word is accepted; the scatterer is written when its second beat is
        accepted, after the pulse
+   * - load beat and motion word accepted in the same cycle
+     - the beat is written before the pulse's first read
    * - pulse set transfer against a pulse
      - a pulse uses the set that the core held when its motion word was
        accepted

@@ -67,15 +67,11 @@ module hemera_ring_node (
   end
 
   // replace read data and mark status
-  always_comb begin
-    forward_data = in_data;
-    if (reg_strobe & reg_served & ~reg_write) begin
-      forward_data = reg_rdata;
-    end
-    if (byte_index == 3'd3) begin
-      forward_data[0] = in_data[0] | frame_served;
-    end
-  end
+  logic replace;
+
+  assign replace = reg_strobe & reg_served & ~reg_write;
+  assign forward_data[7:1] = replace ? reg_rdata[7:1] : in_data[7:1];
+  assign forward_data[0] = replace ? reg_rdata[0] : in_data[0] | ((byte_index == 3'd3) & frame_served);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -21,8 +21,8 @@ module hemera_set_transfer #(
   logic             ack;
 
   // hold the word
-  // No reset here: a ring reset during a capture must not change the word
-  // that the core is taking.
+  // The held word has no reset, so a ring reset during a capture cannot
+  // change the word that the core is taking.
   always_ff @(posedge ring_clk) begin
     if (start) begin
       held <= data;

@@ -7,9 +7,13 @@ module hemera_slice #(
   input  logic        ring_clk,
   input  logic        rst_n,
   input  logic        ring_rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0]  scan_out,
   input  logic        bcast_valid,
   input  logic [8:0]  bcast_bin,
@@ -29,13 +33,10 @@ module hemera_slice #(
   // scan chains are stitched in the flow
   assign scan_out = 2'b00;
 
-  logic unused_scan;
-  assign unused_scan = scan_en ^ (^scan_in);
-
   // resets
   logic core_rst_n;
   logic core_rst_sample_n;
-  logic ring_core_rst_n;
+  logic ring_sync_rst_n;
 
   hemera_reset_sync u_rst_sync_core (
     .clk          (clk),
@@ -51,7 +52,7 @@ module hemera_slice #(
     .clk          (ring_clk),
     .rst_in_n     (ring_rst_n),
     .test_mode    (test_mode),
-    .rst_n        (ring_core_rst_n),
+    .rst_n        (ring_sync_rst_n),
     .rst_sample_n ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -216,7 +217,7 @@ module hemera_slice #(
   // ring node and tap transfer
   hemera_slice_registers u_registers (
     .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_core_rst_n),
+    .ring_rst_n     (ring_sync_rst_n),
     .clk            (clk),
     .rst_n          (core_rst_n),
     .slice_id       (slice_id),

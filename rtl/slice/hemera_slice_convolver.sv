@@ -43,7 +43,9 @@ module hemera_slice_convolver #(
   localparam logic [7:0] FIRST_SAMPLE = 8'(62 + LANES);
   localparam logic [7:0] GROUP_ADVANCE = 8'(62 + 2 * LANES);
 
-  // sample and tap sequencer, reset from the sampled reset
+  // sample and tap sequencer
+  // These registers drive the tap memory, which keeps its contents through a
+  // core reset, so they reset synchronously from the sampled reset.
   logic       active;
   logic       line_bank;
   logic       next_bank;
@@ -150,6 +152,32 @@ module hemera_slice_convolver #(
     end
   end
 
+  // keep the shift of each finished line
+  logic [4:0] line_shift [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_shift[0] <= '0;
+      line_shift[1] <= '0;
+    end else if (end_valid) begin
+      line_shift[end_bank] <= end_shift;
+    end
+  end
+
+  // start every sum at the rounding constant of its line
+  // Adding 2^(S-1) with the first product leaves only the shift and the
+  // saturation for the output stage.
+  logic [4:0]  start_shift;
+  logic [38:0] rounding;
+
+  assign start_shift = line_shift[next_bank];
+
+  always_ff @(posedge clk) begin
+    if (start_now) begin
+      rounding <= (start_shift == 5'd0) ? 39'd0 : (39'd1 << (start_shift - 5'd1));
+    end
+  end
+
   // gate the lanes between lines
   logic lane_clk;
 
@@ -206,21 +234,10 @@ module hemera_slice_convolver #(
       .tap_digits_q (tap_digits_q),
       .accumulate   (mac_flag[5]),
       .first        (first_flag[5]),
+      .rounding     (rounding),
       .total_i      (lane_total_i[lane]),
       .total_q      (lane_total_q[lane])
     );
-  end
-
-  // keep the shift of each finished line
-  logic [4:0] line_shift [2];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_shift[0] <= '0;
-      line_shift[1] <= '0;
-    end else if (end_valid) begin
-      line_shift[end_bank] <= end_shift;
-    end
   end
 
   // take the lanes one per cycle after a group
@@ -276,59 +293,31 @@ module hemera_slice_convolver #(
     end
   end
 
-  // round
-  logic        round_valid;
-  logic        round_last;
-  logic        round_bank;
-  logic [7:0]  round_index;
-  logic [4:0]  round_shift;
-  logic [39:0] round_i;
-  logic [39:0] round_q;
-  logic [4:0]  turn_shift;
-  logic [39:0] rounding;
+  // shift, saturate and write back
+  logic       write_valid;
+  logic       write_last;
+  logic       write_bank;
+  logic       write_keep;
+  logic [4:0] turn_shift;
 
   assign turn_shift = line_shift[out_bank];
-  assign rounding = (turn_shift == 5'd0) ? 40'd0 : (40'd1 << (turn_shift - 5'd1));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      round_valid <= 1'b0;
-    end else begin
-      round_valid <= turn_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    round_last <= out_index == 8'(LAST_OUTPUT);
-    round_bank <= out_bank;
-    round_index <= out_index;
-    round_shift <= turn_shift;
-    round_i <= {turn_i[38], turn_i} + rounding;
-    round_q <= {turn_q[38], turn_q} + rounding;
-  end
-
-  // shift, saturate and write back
-  logic        write_valid;
-  logic        write_last;
-  logic        write_bank;
-  logic        write_keep;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       write_keep <= 1'b0;
     end else begin
-      write_valid <= round_valid;
-      write_keep <= round_valid & (round_index < 8'd128);
+      write_valid <= turn_valid;
+      write_keep <= turn_valid & (out_index < 8'd128);
     end
   end
 
   always_ff @(posedge clk) begin
-    write_last <= round_last;
-    write_bank <= round_bank;
-    writeback_addr <= round_index;
-    writeback_data[15:0] <= shift_saturate(round_i, round_shift);
-    writeback_data[31:16] <= shift_saturate(round_q, round_shift);
+    write_last <= out_index == 8'(LAST_OUTPUT);
+    write_bank <= out_bank;
+    writeback_addr <= out_index;
+    writeback_data[15:0] <= shift_saturate(turn_i, turn_shift);
+    writeback_data[31:16] <= shift_saturate(turn_q, turn_shift);
   end
 
   always_comb begin
@@ -350,13 +339,13 @@ module hemera_slice_convolver #(
     end
   end
 
-  function automatic logic [15:0] shift_saturate(input logic [39:0] value, input logic [4:0] shift);
-    logic [39:0] shifted;
-    shifted = 40'($signed(value) >>> shift);
-    if (shifted[39:15] == {25{shifted[39]}}) begin
+  function automatic logic [15:0] shift_saturate(input logic [38:0] value, input logic [4:0] shift);
+    logic [38:0] shifted;
+    shifted = 39'($signed(value) >>> shift);
+    if (shifted[38:15] == {24{shifted[38]}}) begin
       shift_saturate = shifted[15:0];
     end else begin
-      shift_saturate = shifted[39] ? 16'h8000 : 16'h7fff;
+      shift_saturate = shifted[38] ? 16'h8000 : 16'h7fff;
     end
   endfunction
 

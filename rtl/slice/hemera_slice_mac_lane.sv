@@ -7,6 +7,7 @@ module hemera_slice_mac_lane (
   input  logic [23:0] tap_digits_q,
   input  logic        accumulate,
   input  logic        first,
+  input  logic [38:0] rounding,
   output logic [38:0] total_i,
   output logic [38:0] total_q
 );
@@ -56,10 +57,11 @@ module hemera_slice_mac_lane (
 
   // accumulate
   // The pairs are kept at the full 39 bits, so each total is the plain sum
-  // mod 2^39. One bit more than the products need, because the imaginary
-  // total reaches +2^37 when every tap and sample is -32768-32768j.
-  assign real_base = first ? 39'd0 : total_i;
-  assign imag_base = first ? 39'd0 : total_q;
+  // mod 2^39. That is one bit more than the products need, because the
+  // imaginary total reaches +2^37 (plus rounding) when every tap and sample
+  // is -32768-32768j.
+  assign real_base = first ? rounding : total_i;
+  assign imag_base = first ? rounding : total_q;
 
   always_ff @(posedge clk) begin
     if (accumulate) begin

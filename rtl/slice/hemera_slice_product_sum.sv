@@ -25,20 +25,22 @@ module hemera_slice_product_sum #(
   logic [WIDTH-1:0] level_5 [3];
 
   // build the Booth rows
-  always_comb begin
-    logic [WIDTH-1:0] negate_1;
-    logic [WIDTH-1:0] negate_2;
-    negate_1 = '0;
-    negate_2 = '0;
-    for (int i = 0; i < 8; i++) begin
-      rows[i] = booth_row(multiplicand_1, digits_1[3 * i +: 3], 1'b0, i);
-      rows[8 + i] = booth_row(multiplicand_2, digits_2[3 * i +: 3], SUBTRACT, i);
-      negate_1[2 * i] = digits_1[3 * i + 2];
-      negate_2[2 * i] = digits_2[3 * i + 2] ^ SUBTRACT;
-    end
-    rows[16] = negate_1 | SIGN_CONSTANT;
-    rows[17] = negate_2;
+  logic [WIDTH-1:0] negate_1;
+  logic [WIDTH-1:0] negate_2;
+
+  for (genvar i = 0; i < 8; i++) begin : g_row
+    assign rows[i] = booth_row(multiplicand_1, digits_1[3 * i +: 3], 1'b0, i);
+    assign rows[8 + i] = booth_row(multiplicand_2, digits_2[3 * i +: 3], SUBTRACT, i);
+    assign negate_1[2 * i] = digits_1[3 * i + 2];
+    assign negate_1[2 * i + 1] = 1'b0;
+    assign negate_2[2 * i] = digits_2[3 * i + 2] ^ SUBTRACT;
+    assign negate_2[2 * i + 1] = 1'b0;
   end
+
+  assign negate_1[WIDTH-1:16] = '0;
+  assign negate_2[WIDTH-1:16] = '0;
+  assign rows[16] = negate_1 | SIGN_CONSTANT;
+  assign rows[17] = negate_2;
 
   // reduce 18 rows to two
   always_comb begin

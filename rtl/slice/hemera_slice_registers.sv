@@ -36,6 +36,7 @@ module hemera_slice_registers (
   logic       busy_ring;
   logic       pending;
   logic       apply;
+  logic [1:0] tap_select;
 
   hemera_ring_node u_node (
     .clk        (ring_clk),
@@ -65,6 +66,8 @@ module hemera_slice_registers (
   assign pending = transfer_pending | busy_ring;
 
   // decode
+  assign tap_select = reg_addr[1:0] - 2'd1;
+
   always_comb begin
     reg_rdata = 8'h00;
     reg_served = 1'b0;
@@ -74,7 +77,7 @@ module hemera_slice_registers (
         reg_served = 1'b1;
       end
       ADDR_TAP0, ADDR_TAP1, ADDR_TAP2, ADDR_TAP3: begin
-        reg_rdata = tap_byte[reg_addr[1:0] - 2'd1];
+        reg_rdata = tap_byte[tap_select];
         reg_served = 1'b1;
       end
       ADDR_TAP_APPLY: begin
