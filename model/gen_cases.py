@@ -151,6 +151,9 @@ def case_workload(root):
     case.write(root)
 
 
+STALL_HOLD_FIRST = 7
+
+
 def case_stall(root):
     case = Case("stall", 2)
     rng = case.rng
@@ -172,6 +175,11 @@ def case_stall(root):
     ]
     for scene_index, k_setting, shift, count in plan:
         case.add_pulse(scene_index, table, taps, k_setting, shift, rng.randint(0, 65535), random_offset(rng), count)
+
+    # Four short pulses for the held echo port, one pair on each bank
+    assert len(case.pulses) == STALL_HOLD_FIRST
+    for _ in range(4):
+        case.add_pulse(scene_changed, table, taps, 0x1C0000, 16, rng.randint(0, 65535), random_offset(rng), 150)
     case.write(root)
 
 
@@ -342,6 +350,9 @@ def case_core_reset(root):
         case.add_pulse(scene_third, table, taps, k_old, shift_old, rng.randint(0, 65535), random_offset(rng), 600)
     for _ in range(2):
         case.add_pulse(scene_third, table, taps, k_new, shift_new, rng.randint(0, 65535), random_offset(rng), 600)
+
+    # After a reset in test mode
+    case.add_pulse(scene_third, table, taps, k_new, shift_new, rng.randint(0, 65535), random_offset(rng), 600)
     case.write(root)
 
 
@@ -490,6 +501,12 @@ def case_load(root):
     pulse(scene_fourth, table_random, (k_new, shift_new))
     pulse(scene_fourth, table_mixed, (k_new, shift_new))
     pulse(scene_fifth, table_mixed, (k_new, shift_new))
+
+    # Beat 1 of scatterer 3 accepted with the motion word
+    sixth = list(fifth)
+    sixth[3] = random_scatterer(rng, amplitude=(50000, 65535))
+    scene_sixth = case.add_scene(sixth)
+    pulse(scene_sixth, table_mixed, (k_new, shift_new))
     case.write(root)
 
 

@@ -42,6 +42,9 @@ module hemera_tb;
   localparam int RESET_SWEEP_POSITIONS = 28;
   localparam int TAPS_STREAM_FIRST = 2;
   localparam int TAPS_STREAM_LAST = 9;
+  localparam int STALL_HOLD_FIRST = 7;
+  localparam int CORE_RESET_TEST_MODE = 9;
+  localparam int LOAD_SAME_CYCLE = 8;
 
   // Clocks
   real period_ns;
@@ -372,12 +375,15 @@ module hemera_tb;
   int ready_percent = 50;
   int burst_left = 0;
   bit burst_state = 1'b0;
+  bit script_ready = 1'b1;
 
   always @(posedge clk) begin
     if (ready_mode == 0) begin
       echo_ready <= 1'b1;
     end else if (ready_mode == 1) begin
       echo_ready <= (random_below(100) < ready_percent);
+    end else if (ready_mode == 3) begin
+      echo_ready <= script_ready;
     end else begin
       if (burst_left == 0) begin
         burst_state = !burst_state;
@@ -1117,13 +1123,41 @@ module hemera_tb;
     finish_run();
   endtask
 
+  // Hold the echo port with the last 8 or 9 samples of line p in the device
+  // The top keeps six samples behind its port, so slice 3 still holds the
+  // rest and has issued every read of its bank. That bank stays busy until
+  // they leave, so the waiting pulse, which needs it, may not read yet.
+  localparam int HOLD_LEFT = 9;
+  localparam int HOLD_CYCLES = 800;
+
+  task automatic hold_line(int p, int waiting);
+    int taken;
+    while (line_samples[p] < LINE - HOLD_LEFT) tick();
+    script_ready = 1'b0;
+    repeat (2) tick();
+    taken = line_samples[p];
+    if (!line_accepted[waiting]) flag($sformatf("bench: pulse %0d not accepted before the hold", waiting));
+    if (LINE - taken < 7 || LINE - taken > 10)
+      flag($sformatf("bench: port held with %0d samples of line %0d left", LINE - taken, p));
+    note($sformatf("echo port held with %0d samples of line %0d left, pulse %0d waiting", LINE - taken, p, waiting));
+    repeat (HOLD_CYCLES) begin
+      tick();
+      if (load_ready !== 1'b0 || motion_ready !== 1'b0) begin
+        flag($sformatf("pulse %0d read while %0d samples of line %0d were held (load_ready %b, motion_ready %b)",
+                       waiting, LINE - taken, p, load_ready, motion_ready));
+        break;
+      end
+    end
+    script_ready = 1'b1;
+  endtask
+
   task automatic run_stall();
     watchdog_cycles = 150000;
     ready_mode = 1;
     ready_percent = 50;
     load_gap_percent = 40;
     motion_gap_percent = 95;
-    for (int p = 0; p < pulse_total; p++) begin
+    for (int p = 0; p < STALL_HOLD_FIRST; p++) begin
       if (p == 4) begin
         note("echo_ready in bursts");
         ready_mode = 2;
@@ -1131,6 +1165,19 @@ module hemera_tb;
       sync_pulse(p, 1'b0, 1'b0);
       offer_pulse(p);
     end
+
+    // Lines on bank 1 and then bank 0 held near their end
+    drain_lines(60000);
+    note("echo port held near the end of a line");
+    ready_mode = 3;
+    motion_gap_percent = 0;
+    fork
+      run_pulses(STALL_HOLD_FIRST, STALL_HOLD_FIRST + 3);
+      begin
+        hold_line(STALL_HOLD_FIRST, STALL_HOLD_FIRST + 2);
+        hold_line(STALL_HOLD_FIRST + 1, STALL_HOLD_FIRST + 3);
+      end
+    join
     finish_run();
   endtask
 
@@ -1456,7 +1503,61 @@ module hemera_tb;
       end
     join
     check_readback("after rst_n while idle");
+    drain_lines(20000);
+
+    // Reset in test mode, which bypasses the reset synchronizers
+    // test_mode changes only while clk is low, where the clock gates pass no edge.
+    note("rst_n in test mode");
+    @(negedge clk);
+    #(CORE_DRIVE_NS);
+    test_mode = 1'b1;
+    off_edge();
+    core_reset(20);
+    wait_core_ready();
+    @(negedge clk);
+    #(CORE_DRIVE_NS);
+    test_mode = 1'b0;
+    check_readback("after rst_n in test mode");
+    sync_pulse(CORE_RESET_TEST_MODE, 1'b1, 1'b0);
+    offer_pulse(CORE_RESET_TEST_MODE);
     finish_run();
+  endtask
+
+  // Release ring_rst_n between edges and send a write of K0 whose header is
+  // sampled at the second ring_clk edge after it. The two-flop synchronizer
+  // still holds node 0, so the frame is lost and K0 keeps its default.
+  task automatic early_frame();
+    logic [7:0] bytes [4];
+    int starts;
+    ring_acquire();
+    bytes[0] = {1'b1, 4'b0000, 3'd0};
+    bytes[1] = REG_K0;
+    bytes[2] = 8'h77;
+    bytes[3] = 8'h00;
+    @(posedge ring_clk);
+    #13.0;
+    ring_rst_n = 1'b0;
+    #(40.0 * 8);
+    ring_rst_n = 1'b1;
+    @(posedge ring_clk);
+    for (int b = 0; b < 4; b++) begin
+      #(RING_DRIVE_NS);
+      ring_in_start = (b == 0);
+      ring_in_data = bytes[b];
+      @(posedge ring_clk);
+    end
+    #(RING_DRIVE_NS);
+    ring_in_start = 1'b0;
+    ring_in_data = 8'h00;
+    starts = 0;
+    repeat (4 + RING_LATENCY) begin
+      @(posedge ring_clk);
+      #(RING_DRIVE_NS);
+      if (ring_out_start === 1'b1) starts = starts + 1;
+    end
+    if (starts != 0) flag("a frame sent in the second ring_clk cycle after ring_rst_n rose came back");
+    else note("the frame sent in the second ring_clk cycle after ring_rst_n rose was lost");
+    ring_release();
   endtask
 
   task automatic run_ring_reset();
@@ -1485,6 +1586,12 @@ module hemera_tb;
     join
     wait_status_clear(0, 0, 20000);
     check_readback("after ring_rst_n in mid-frame");
+
+    // A frame sampled at the second edge after the release finds node 0 still in reset
+    note("frame in the second ring_clk cycle after ring_rst_n");
+    early_frame();
+    wait_status_clear(0, 0, 20000);
+    check_readback("after the early frame");
     sync_pulse(1, 1'b1, 1'b0);
     offer_pulse(1);
 
@@ -1776,7 +1883,22 @@ module hemera_tb;
     offer_pulse(4);
 
     // Table reloads and scatterer overwrites
-    run_pulses(5, pulse_total - 1);
+    run_pulses(5, LOAD_SAME_CYCLE - 1);
+
+    // Beat 1 of scatterer 3 and a motion word offered together once both ports are ready
+    set_load_pointer(0, 3);
+    load_gap_percent = 0;
+    send_beat(scene_mem[pulse_scene(LOAD_SAME_CYCLE) * SCATTERERS + 3][31:0]);
+    while (load_ready !== 1'b1 || motion_ready !== 1'b1) tick();
+    fork
+      send_beat(scene_mem[pulse_scene(LOAD_SAME_CYCLE) * SCATTERERS + 3][63:32]);
+      offer_pulse(LOAD_SAME_CYCLE);
+    join
+    if (load_accept_cycle != accept_cycle[LOAD_SAME_CYCLE])
+      flag($sformatf("bench: beat accepted in cycle %0d, motion word in cycle %0d", load_accept_cycle,
+                     accept_cycle[LOAD_SAME_CYCLE]));
+    else
+      note("beat 1 of scatterer 3 accepted in the cycle of the motion word");
     finish_run();
   endtask
 
