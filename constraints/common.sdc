@@ -24,7 +24,10 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # Bound the asynchronous resets
 # Exception: rst_n and ring_rst_n are asserted asynchronously and released through synchronizers in every instance,
-# so they have no clock of their own. The bound keeps their spread within one core period.
+# so they have no clock of their own. Each gets its domain's clock only so that the sampling flops have a launch, and
+# the bound keeps the spread within one core period.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 10.0 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

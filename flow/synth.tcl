@@ -1,0 +1,115 @@
+# Synthesis
+yosys -import
+
+source flow/kit.tcl
+set level $::env(LEVEL)
+source flow/settings/$level/synth.tcl
+set out $::env(STAGE_DIR)
+set cell_lib $kit_cell_lib(slow)
+
+# Read cells and memories as black boxes
+# Every SRAM is read, since a level's file list may hold wrappers that it does not instantiate.
+read_liberty -lib $cell_lib
+foreach macro $kit_srams {
+    read_liberty -lib [kit_sram_lib $macro slow]
+}
+
+# Elaborate the level
+set slang_args [list --top $level --ignore-assertions]
+foreach module $synth_blackboxes {
+    lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES)
+hierarchy -check -top $level
+
+# Map to generic gates, flattened
+synth -top $level -flatten
+
+# Drop the parameters that the black boxes carry from elaboration
+# The hardened blocks take no overrides, and the netlist reader of the layout tools refuses parameters.
+foreach module $synth_blackboxes {
+    set cells [tee -q -s result.string dump t:$module]
+    set names {}
+    foreach {- name} [regexp -all -inline {parameter \\(\S+)} $cells] {
+        lappend names $name
+    }
+    foreach name [lsort -unique $names] {
+        setparam -unset $name t:$module
+    }
+}
+
+# Name each flop after the register it holds
+yosys rename -wire
+
+# Map flops and logic to the kit
+set dont_use {}
+foreach cell $kit_dont_use {
+    lappend dont_use -dont_use $cell
+}
+dfflibmap -liberty $cell_lib {*}$dont_use
+opt
+
+# Map for delay at the core period
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell $kit_buffer"
+puts $constraints "set_load 6.0"
+close $constraints
+setundef -zero
+abc -script flow/abc.script -liberty $cell_lib {*}$dont_use -D [expr {int($synth_clock_period * 1000)}] \
+    -constr $out/abc.constr
+
+# Tidy the netlist
+splitnets
+opt_clean -purge
+design -save mapped
+hilomap -singleton -hicell {*}$kit_tie_high -locell {*}$kit_tie_low
+insbuf -buf {*}$kit_min_buffer
+check -assert -mapped
+
+# Write the netlist
+write_verilog -noattr -noexpr -nohex -nodec $out/netlist.v.partial
+
+# Report cells and area
+set stat_libs [list -liberty $cell_lib]
+foreach macro $kit_srams {
+    lappend stat_libs -liberty [kit_sram_lib $macro slow]
+}
+tee -q -o $out/stat.txt stat {*}$stat_libs
+
+proc stat_figures {libs args} {
+    set report [tee -q -s result.string stat -json {*}$libs {*}$args]
+    regexp {"num_cells":\s+(\d+)} $report -> cells
+    regexp {"area":\s+([0-9.]+)} $report -> area
+    return [list $cells $area]
+}
+
+lassign [stat_figures $stat_libs] cells area
+lassign [stat_figures $stat_libs t:RM_IHPSG13_*] macros macro_area
+lassign [stat_figures $stat_libs t:sg13g2_buf_*] buffers buffer_area
+lassign [stat_figures $stat_libs t:sg13g2_*df*] flops flop_area
+
+# Estimate the area as placed
+# The floorplan gives each tie load its own tie cell, removes the buffers and swaps the flops for scan flops.
+design -load mapped
+hilomap -hicell {*}$kit_tie_high -locell {*}$kit_tie_low
+delete t:sg13g2_buf_*
+dict for {plain scan} $kit_scan_twin {
+    chtype -map $plain $scan t:$plain
+}
+lassign [stat_figures $stat_libs] - estimate_area
+
+set figures [open $out/area.tcl w]
+puts $figures "set synth_cells $cells"
+puts $figures "set synth_cells_nobuf [expr {$cells - $buffers}]"
+puts $figures "set synth_macros $macros"
+puts $figures "set synth_flops $flops"
+puts $figures "set synth_area $area"
+puts $figures "set synth_macro_area $macro_area"
+puts $figures "set synth_buffer_area $buffer_area"
+puts $figures "set synth_cell_area [expr {$area - $macro_area}]"
+puts $figures "set synth_estimate_cell_area [expr {$estimate_area - $macro_area}]"
+close $figures
+puts "synth: $cells cells, [expr {$cells - $buffers}] without buffers, $flops flops, $macros macros"
+puts "synth: cell area [format %.0f [expr {$area - $macro_area}]] um2, [format %.0f [expr {$estimate_area - $macro_area}]] um2 as the floorplan will hold it"
+
+file rename -force $out/netlist.v.partial $out/netlist.v

@@ -1,0 +1,460 @@
+# Floorplan and scan check
+
+set ::env(STAGE_DIR) build/$::env(LEVEL)/check
+source flow/common.tcl
+if {[info exists ::env(DATABASE)]} {
+    set database $::env(DATABASE)
+} else {
+    set database build/$level/place/place.odb
+}
+puts "check_floorplan: $level from $database"
+read_db $database
+read_timing_views slow
+source flow/settings/hemera/outline.tcl
+set block [ord::get_db_block]
+
+# Targets that the floorplan is held to
+# Utilization is the flat figure of the plan, checked on the netlist that the floorplan was sized for, within one
+# point. Repair buffers come later and are reported beside it.
+set target_utilization 0.52
+set utilization_tolerance 0.01
+set required_top_layer [dict get {hemera_slice Metal5 hemera TopMetal1} $level]
+set required_supply_layer [dict get {hemera_slice TopMetal1 hemera TopMetal2} $level]
+set retained_srams [dict get {hemera_slice {u_taps*} hemera {u_bank* u_table*}} $level]
+set allowed_orientations {R0 MX MY R180}
+
+set passed 0
+set failed 0
+proc verdict {name faults detail} {
+    if {$faults == 0} {
+        puts "PASS $name: $detail"
+        incr ::passed
+    } else {
+        puts "FAIL $name: $faults fault(s), $detail"
+        incr ::failed
+    }
+}
+
+proc um {dbu} {
+    return [ord::dbu_to_microns $dbu]
+}
+
+proc box_um {box} {
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc overlaps {first second} {
+    lassign $first x0 y0 x1 y1
+    lassign $second u0 v0 u1 v1
+    return [expr {$x0 < $u1 && $u0 < $x1 && $y0 < $v1 && $v0 < $y1}]
+}
+
+proc is_macro {inst} {
+    return [[$inst getMaster] isBlock]
+}
+
+proc is_sram {inst} {
+    return [string match RM_IHPSG13_* [[$inst getMaster] getName]]
+}
+
+proc master_area {master} {
+    return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+proc area_figures {block} {
+    set cells 0.0
+    set macros 0.0
+    set srams 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + [master_area $master]}]
+            if {[is_sram $inst]} {
+                set srams [expr {$srams + [master_area $master]}]
+            }
+        } elseif {![$master isFiller]} {
+            set cells [expr {$cells + [master_area $master]}]
+        }
+    }
+    set core [box_um [$block getCoreArea]]
+    lassign $core x0 y0 x1 y1
+    return [dict create cells $cells macros $macros srams $srams core [expr {($x1 - $x0) * ($y1 - $y0)}] \
+        sized [odb::dbDoubleProperty_find $block floorplan_cell_area]]
+}
+
+# Check the flat utilization
+set own [area_figures $block]
+set sized [[dict get $own sized] getValue]
+if {$level eq "hemera"} {
+    set slice_database [odb::dbDatabase_create]
+    odb::read_db $slice_database build/hemera_slice/place/place.odb
+    set slice [area_figures [[$slice_database getChip] getBlock]]
+    set slice_sized [[dict get $slice sized] getValue]
+    set slices [llength [instances_of hemera_slice]]
+    set flat [expr {($sized + [dict get $own srams] + $slices * ($slice_sized + [dict get $slice srams]))
+        / [dict get $own core]}]
+    set placed [expr {([dict get $own cells] + [dict get $own srams]
+        + $slices * ([dict get $slice cells] + [dict get $slice srams])) / [dict get $own core]}]
+} else {
+    set flat [expr {($sized + [dict get $own srams]) / [dict get $own core]}]
+    set placed [expr {([dict get $own cells] + [dict get $own srams]) / [dict get $own core]}]
+}
+set faults [expr {abs($flat - $target_utilization) > $utilization_tolerance}]
+verdict utilization $faults [format "%.2f%% as sized (target %.0f%% within %.0f point), %.2f%% as placed" \
+    [expr {100 * $flat}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}] \
+    [expr {100 * $placed}]]
+
+# Check the keep-outs around every macro
+# No cell may stand in a macro's halo, except on the sides where the macro meets the core edge.
+set keepouts {}
+set margin [expr {$floorplan_halo - 0.5}]
+foreach inst [$block getInsts] {
+    if {[is_macro $inst]} {
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        lappend keepouts [list [$inst getName] [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+            [expr {$x1 + $margin}] [expr {$y1 + $margin}]]]
+    }
+}
+set faults 0
+set cells 0
+foreach inst [$block getInsts] {
+    if {[is_macro $inst]} {
+        continue
+    }
+    incr cells
+    set box [box_um [$inst getBBox]]
+    foreach keepout $keepouts {
+        lassign $keepout name area
+        if {[overlaps $box $area]} {
+            puts "  [$inst getName] stands in the keep-out of $name"
+            incr faults
+        }
+    }
+}
+verdict keep-outs $faults "$cells cells outside [llength $keepouts] macro halos of [format %.1f $floorplan_halo] um"
+
+# Check the pin sides per interface
+lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+proc pin_edge {bterm} {
+    global die_x0 die_y0 die_x1 die_y1
+    set edges {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lassign [box_um $box] x0 y0 x1 y1
+            if {$x0 <= $die_x0} { lappend edges west }
+            if {$x1 >= $die_x1} { lappend edges east }
+            if {$y0 <= $die_y0} { lappend edges south }
+            if {$y1 >= $die_y1} { lappend edges north }
+        }
+    }
+    return [lsort -unique $edges]
+}
+set faults 0
+set grouped {}
+foreach {edge patterns} $floorplan_pins {
+    foreach name [port_names $patterns] {
+        lappend grouped $name
+        set bterm [$block findBTerm $name]
+        set found [pin_edge $bterm]
+        if {$found ne $edge} {
+            puts "  $name is on the [expr {$found eq {} ? {inside} : $found}] edge, not the $edge edge"
+            incr faults
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $grouped} {
+        puts "  [$bterm getName] belongs to no interface group"
+        incr faults
+    }
+}
+verdict pin-sides $faults "[llength $grouped] signal pins on the edges of their interfaces"
+
+# Check macro orientations and that SRAM pins face the logic
+# An SRAM's pins face the logic when the space in front of its pin edge reaches two halos before the core edge or
+# another macro.
+lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set faults 0
+set srams 0
+foreach inst [$block getInsts] {
+    if {![is_macro $inst]} {
+        continue
+    }
+    set orientation [$inst getOrient]
+    if {$orientation ni $allowed_orientations || (![is_sram $inst] && $orientation ne "R0")} {
+        puts "  [$inst getName] has orientation $orientation"
+        incr faults
+    }
+    if {![is_sram $inst]} {
+        continue
+    }
+    incr srams
+    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+    set pin_y {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            lassign [box_um [$iterm getBBox]] - low - high
+            lappend pin_y [expr {($low + $high) / 2}]
+        }
+    }
+    set pins_low [expr {[tcl::mathfunc::max {*}$pin_y] < ($y0 + $y1) / 2}]
+    if {$pins_low} {
+        set front [expr {$y0 - $core_y0}]
+        set strip [list $x0 [expr {$y0 - 2 * $floorplan_halo}] $x1 $y0]
+    } else {
+        set front [expr {$core_y1 - $y1}]
+        set strip [list $x0 $y1 $x1 [expr {$y1 + 2 * $floorplan_halo}]]
+    }
+    set blocked [expr {$front < 2 * $floorplan_halo}]
+    foreach other [$block getInsts] {
+        if {$other ne $inst && [is_macro $other] && [overlaps $strip [box_um [$other getBBox]]]} {
+            set blocked 1
+        }
+    }
+    if {$blocked} {
+        puts "  [$inst getName] ($orientation) has its pins [expr {$pins_low ? {down} : {up}}] against an edge or a macro"
+        incr faults
+    }
+}
+verdict macros $faults "$srams SRAMs in $allowed_orientations with pins facing the logic, blocks in R0"
+
+# Check the slice stack of the top
+# Slice 0 is at the south, the plain channels between slices are 40 um at most, and the echo strip keeps its width.
+if {$level eq "hemera"} {
+    set faults 0
+    set previous {}
+    foreach slice [instances_of hemera_slice] {
+        lassign [box_um [$slice getBBox]] x0 y0 x1 y1
+        if {$previous ne {}} {
+            lassign $previous - - - below
+            set channel [expr {$y0 - $below}]
+            if {$channel <= 0.0 || $channel > 40.0} {
+                puts "  [$slice getName] is [format %.2f $channel] um above the slice below it"
+                incr faults
+            }
+        }
+        set strip [expr {$core_x1 - $x1}]
+        if {abs($strip - $outline_echo_strip) > $kit_site_width} {
+            puts "  [$slice getName] leaves an echo strip of [format %.2f $strip] um"
+            incr faults
+        }
+        set previous [list $x0 $y0 $x1 $y1]
+    }
+    verdict stack $faults "slices stacked from the south, channels of 40 um at most, [format %.0f $outline_echo_strip] um echo strip"
+}
+
+# Check that every flop is a scan flop
+set scan_cells [dict values $kit_scan_twin]
+lappend scan_cells sg13g2_sdfbbp_1
+set faults 0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*df* $master]} {
+        incr flops
+        if {$master ni $scan_cells} {
+            puts "  [$inst getName] is a plain $master"
+            incr faults
+        }
+    } elseif {[string match sg13g2_dl* $master]} {
+        puts "  [$inst getName] is a latch $master"
+        incr faults
+    }
+}
+verdict scan $faults "$flops flops, every one a scan flop"
+
+# Check the routing layers
+set tech [[ord::get_db] getTech]
+proc layer_number {name} {
+    return [[[[ord::get_db] getTech] findLayer $name] getRoutingLevel]
+}
+set faults 0
+if {$place_max_layer ne $required_top_layer} {
+    puts "  signals are set to route up to $place_max_layer"
+    incr faults
+}
+if {[lsearch -exact $pdn_pin_layers $required_supply_layer] < 0} {
+    puts "  supply pins are on $pdn_pin_layers"
+    incr faults
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > [layer_number $required_top_layer]} {
+                puts "  pin [$bterm getName] is on [[$box getTechLayer] getName]"
+                incr faults
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != 15} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > [layer_number $required_top_layer]} {
+            puts "  net [$net getName] is routed on [$layer getName]"
+            incr faults
+            break
+        }
+    }
+}
+verdict layers $faults "signals up to $required_top_layer, supply pins on $required_supply_layer"
+
+# Check the TopMetal2 spacing of the grid
+# Lines wider than 5 um keep 5 um apart where they run side by side for over 50 um.
+set faults 0
+set lines {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+                lappend lines [list [$net getName] [box_um $box]]
+            }
+        }
+    }
+}
+set count [llength $lines]
+for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $lines $i] net_a box_a
+    lassign $box_a ax0 ay0 ax1 ay1
+    set wide_a [expr {min($ax1 - $ax0, $ay1 - $ay0) > 5.0}]
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $lines $j] net_b box_b
+        lassign $box_b bx0 by0 bx1 by1
+        if {!$wide_a && min($bx1 - $bx0, $by1 - $by0) <= 5.0} {
+            continue
+        }
+        set run_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+        set run_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
+        set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+        set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+        if {($run_x > 50.0 && $gap_y > 0.0 && $gap_y < 4.999) || ($run_y > 50.0 && $gap_x > 0.0 && $gap_x < 4.999)} {
+            puts "  $net_a $box_a and $net_b $box_b are [format %.2f [expr {max($gap_x, $gap_y)}]] um apart"
+            incr faults
+        }
+    }
+}
+verdict topmetal2 $faults "$count TopMetal2 shapes, wide lines at least 5 um apart"
+
+# Trace back from a pin to the registers that drive it, through buffers and logic
+# The walk stops at registers, ports, macros and tie cells, and returns the registers.
+proc driving_registers {iterm} {
+    set registers {}
+    set pending [list $iterm]
+    set seen {}
+    while {$pending ne {}} {
+        set pending [lassign $pending sink]
+        set net [$sink getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {[dict exists $seen [$inst getName]]} {
+                continue
+            }
+            dict set seen [$inst getName] 1
+            if {[string match sg13g2_*df* $master]} {
+                lappend registers $inst
+            } elseif {![string match sg13g2_tie* $master] && ![[$inst getMaster] isBlock]} {
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal]} {
+                        lappend pending $input
+                    }
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+proc async_reset {register} {
+    foreach pin {RESET_B SET_B} {
+        set iterm [$register findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal] && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                return 1
+            }
+        }
+        if {[[$iterm getNet] getBTerms] ne {}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Check that no SRAM input register has an asynchronous reset, nor one that drives it (R8)
+# The second stage is held for the memories that keep their contents through a core reset.
+set sram_inputs {*_ADDR* *_DIN* *_BM* *_MEN *_WEN *_REN}
+set faults 0
+set first_stage 0
+set second_stage 0
+foreach inst [$block getInsts] {
+    if {![is_sram $inst]} {
+        continue
+    }
+    set retained 0
+    foreach pattern $retained_srams {
+        if {[string match $pattern [$inst getName]]} {
+            set retained 1
+        }
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && ![string match *BIST* $pin]} {
+            foreach pattern $sram_inputs {
+                if {[string match $pattern $pin]} {
+                    lappend inputs $iterm
+                    break
+                }
+            }
+        }
+    }
+    set stage_one {}
+    foreach iterm $inputs {
+        foreach register [driving_registers $iterm] {
+            dict set stage_one [$register getName] $register
+        }
+    }
+    dict for {name register} $stage_one {
+        incr first_stage
+        if {[async_reset $register]} {
+            puts "  [$inst getName]: input register $name has an asynchronous reset"
+            incr faults
+        }
+        if {!$retained} {
+            continue
+        }
+        foreach source [driving_registers [$register findITerm D]] {
+            incr second_stage
+            if {[async_reset $source]} {
+                puts "  [$inst getName]: input register $name is driven by [$source getName], which has an asynchronous reset"
+                incr faults
+            }
+        }
+    }
+}
+verdict sram-inputs $faults "$first_stage SRAM input registers and $second_stage registers ahead of retained SRAMs without asynchronous reset"
+
+puts "check_floorplan: $passed passed, $failed failed"
+if {$failed > 0} {
+    exit 1
+}
