@@ -103,3 +103,7 @@ check-floorplan-fails: build/$(LEVEL)/place/place.odb $(BLOCK_VIEWS_$(LEVEL))
 ci-flow:
 	$(MAKE) -j 2 build/hemera_slice/synth/netlist.v build/hemera/synth/netlist.v
 	$(MAKE) place check-floorplan check-floorplan-fails LEVEL=hemera_slice
+
+# Continuous integration: function and mutants of both levels, the flow through placement, and early sign-off
+ci:
+	scripts/ci.sh

@@ -11,6 +11,21 @@ set_global_routing_layer_adjustment $place_min_layer-$place_max_layer $place_lay
 # Check that every endpoint is constrained
 check_constraints
 
+# Give the SRAM clock pins their planned lead
+# The clock tree will clock every SRAM about 0.5 ns ahead of the registers around it, which gives the read paths that
+# time (the specification, Floorplan and clocking). The ideal clocks of placement carry the same lead, so that timing
+# repair and the report judge the floorplan as it will be clocked.
+set sram_clock_pins {}
+foreach inst [instances_of RM_IHPSG13_*] {
+    foreach term [$inst getITerms] {
+        if {[regexp {^[AB]_CLK$} [[$term getMTerm] getName]]} {
+            lappend sram_clock_pins "[$inst getName]/[[$term getMTerm] getName]"
+        }
+    }
+}
+set_clock_latency -$place_sram_clock_lead [get_pins $sram_clock_pins]
+puts "place: [llength $sram_clock_pins] SRAM clock pins lead by $place_sram_clock_lead ns"
+
 # Place globally, timing and routability driven
 global_placement -density $place_density {*}$place_global_options
 
@@ -24,6 +39,12 @@ detailed_placement
 check_placement -verbose
 check_macros
 check_supplies
+
+# Repair setup on the legal placement by sizing only, then legalize the changes
+# Buffering is left out because it strung dozens of buffers along the slice's read-add-write loop and failed on it.
+repair_timing -setup -setup_margin $place_setup_margin -sequence sizeup,swap
+detailed_placement
+check_placement -verbose
 
 # Report timing at both corners
 estimate_parasitics -placement

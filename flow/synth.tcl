@@ -23,7 +23,11 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $level
 
 # Map to generic gates, flattened
-synth -top $level -flatten
+# Carry chains become Kogge-Stone prefix trees. ABC keeps the ripple structure that the default map gives, which made
+# the multipliers' final adds and the slice's read-add-write loop miss the period by up to 1.9 ns after placement.
+synth -top $level -flatten -run :fine
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+synth -top $level -run fine:
 
 # Drop the parameters that the black boxes carry from elaboration
 # The hardened blocks take no overrides, and the netlist reader of the layout tools refuses parameters.

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# Run one named step, keep its log, and count it
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    echo "ci: $name started"
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        echo "ci: $name passed in $((SECONDS - start)) s"
+        return 0
+    fi
+    echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/    /'
+    return 1
+}
+
+# Record a step's outcome
+tally() {
+    if [ "$2" -eq 0 ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$1")
+    fi
+}
+
+# Check lock, design, bench and mutants of the slice, while the flow places it
+step function_hemera_slice signoff run signoff/hemera_slice.toml --only lock,design,bench,mutants -j 6 \
+    --out build/signoff/ci_function_hemera_slice &
+function_job=$!
+step flow make ci-flow THREADS=8
+tally flow $?
+wait "$function_job"
+tally function_hemera_slice $?
+
+# Check the top's function, while the top is placed and checked
+step function_hemera signoff run signoff/hemera.toml --only lock,design,bench,mutants -j 6 \
+    --out build/signoff/ci_function_hemera &
+function_job=$!
+step floorplan_hemera make place check-floorplan LEVEL=hemera THREADS=8
+tally floorplan_hemera $?
+wait "$function_job"
+tally function_hemera $?
+
+# Hold each level's constraints to the limits before routing
+step early_hemera_slice signoff run signoff/hemera_slice.toml --early build/hemera_slice/place/place.odb \
+    --out build/signoff/ci_early_hemera_slice
+tally early_hemera_slice $?
+step early_hemera signoff run signoff/hemera.toml --early build/hemera/place/place.odb \
+    --out build/signoff/ci_early_hemera
+tally early_hemera $?
+
+if [ "$failed" -gt 0 ]; then
+    echo "ci: failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
