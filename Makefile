@@ -31,7 +31,7 @@ stage_files = flow/$(2).tcl flow/kit.tcl flow/common.tcl flow/settings/$(1)/$(2)
 BLOCK_VIEWS_hemera := build/hemera_slice/abstract/hemera_slice.lef
 BLOCK_STAMPS_hemera := build/hemera_slice/abstract/abstract.stamp
 
-.PHONY: synth floorplan pdn place abstract image check-floorplan check-floorplan-fails ci-flow FORCE
+.PHONY: synth floorplan pdn place abstract image check-floorplan check-floorplan-fails ci-flow ci FORCE
 FORCE:
 
 synth: build/$(LEVEL)/synth/netlist.v
@@ -81,7 +81,7 @@ build/hemera_slice/abstract/hemera_slice.lef: build/hemera_slice/place/place.odb
 	@flow/stage.sh $(@D)/abstract.stamp $@ $(@D)/abstract.log \
 		build/hemera_slice/place/place.stamp flow/abstract.tcl flow/kit.tcl flow/common.tcl $(KIT_VIEWS) \
 		$(call sdc_files,hemera_slice) $(TOOLS) -- \
-		bash -c 'for corner in fast slow; do \
+		bash -c 'for corner in fast slow typ; do \
 			LEVEL=hemera_slice CORNER=$$corner STAGE_DIR=$(@D) $(OPENROAD) flow/abstract.tcl || exit 1; done'
 
 # Layout picture

@@ -11,10 +11,12 @@ set kit_row_height 3.78
 set kit_site_width 0.48
 
 # Corners
-# The slow corner is listed first and is the one that timing reports and models use.
+# The slow corner is listed first and is the one that timing reports and models use. The typical corner only serves
+# the slice's timing view for sign-off's typical runs.
 set kit_corners {slow fast}
 set kit_cell_lib(slow) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set kit_cell_lib(fast) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set kit_cell_lib(typ) $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set kit_srams {
     RM_IHPSG13_1P_1024x64_c2_bm_bist
     RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -23,6 +25,7 @@ set kit_srams {
 }
 set kit_sram_corner(slow) slow_1p08V_125C
 set kit_sram_corner(fast) fast_1p32V_m55C
+set kit_sram_corner(typ) typ_1p20V_25C
 
 # Cells kept out of synthesis and repair
 # The clock gates come only through their wrapper, and the other two follow the platform's own list.

@@ -26,6 +26,9 @@ while [ "$1" != "--" ]; do
 done >"$stamp.new"
 shift
 
+# Count the command itself as an input
+echo "command $*" >>"$stamp.new"
+
 # Skip the stage when its result stands and its inputs are the same
 # Dates never count, since a checkout gives every file a new one.
 if [ -f "$output" ] && cmp -s "$stamp.new" "$stamp"; then

@@ -10,29 +10,33 @@ bench's figures.
 Runs
 ----
 
-Both synthesis runs used ``synth -top hemera_slice -flatten`` with ABC mapping
-to the slow-corner library, on the RTL of commit ``fbe1d97``. The bench runs
-used ``signoff run signoff/hemera.toml --only design,bench`` on the same
-commit, once as committed (P=3) and once on a copy with the parameter's
-default set to 2.
+Both synthesis runs used the project's synthesis stage (``make synth
+LEVEL=hemera_slice``, Kogge-Stone carry chains, ABC for delay at 10 ns, slow
+corner) on commit ``ce43b0b``, once as committed (P=3) and once on a copy
+with the parameter's default set to 2. The bench runs used ``signoff run
+signoff/hemera.toml --only design,bench`` on commit ``fbe1d97`` in the same
+two ways.
 
 .. list-table::
    :header-rows: 1
 
    * - P
-     - mapped cells
+     - cells
+     - without buffers
      - flops
      - pulse_cycles (largest)
      - echo_latency_cycles (largest)
      - verdict
    * - 2
-     - 13,930
+     - 18,550
+     - 17,354
      - 1,584
      - 4,559
      - 4,658
      - misses 4,400
    * - 3
-     - 19,086
+     - 29,853
+     - 23,860
      - 1,825
      - 4,120
      - 4,221
@@ -57,5 +61,6 @@ Decision
 P=2 is nearer the estimate but misses both limits, since the bank bound and
 the convolver bound alternate and every second line waits for its
 predecessor. P=3 meets both with 180 cycles of margin, so the default is 3.
-The slice is then about 19,000 mapped cells, and the floorplan is sized from
-that count.
+The slice is then about 23,900 cells without buffers, well over the plan's
+15,000-cell estimate, and the outline is sized from that count (see the
+floorplan page).

@@ -25,7 +25,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 # Port budgets derived from the top's clock plan (see the specification, Floorplan and clocking)
 [[timing.port]]
 name = "*"
-modes = ["func"]
 input_ns = [0.3, 2.5]
 output_ns = [-1.0, 1.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
 against = "pin"

@@ -13,4 +13,5 @@ if {![info exists ::hemera_flow]} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+set port_reference pin
 source constraints/hemera/interfaces.sdc

@@ -9,4 +9,5 @@ create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+set port_reference mean
 source constraints/hemera/interfaces.sdc
