@@ -6,7 +6,7 @@ only the requirements and the plan and worked concrete cases through it. This
 table keeps each finding that held, with the fix now in the specification and
 the bench run or flow run that covers it. Bench runs are the ``+test=NAME``
 runs of ``tb/hemera_tb.sv``. The status of each run is in the run records
-(``runs/``).
+(HEMERA-RTS runs).
 
 First review
 ------------
@@ -46,7 +46,7 @@ First review
      - moderate
      - Three bounds in the specification; P set from counted cells among the
        values that meet the measured figures.
-     - first synthesis at P=2 and P=3 and bench ``workload`` figures (``runs/``)
+     - first synthesis at P=2 and P=3 and bench ``workload`` figures (run record Choice of taps per cycle)
    * - R5
      - K written across a pulse boundary runs a pulse with a mixed K, and a new
        shift scales the line still being convolved.

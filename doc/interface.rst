@@ -3,7 +3,7 @@ HEMERA-RTS interface
 
 This page describes what you see at the ports of ``hemera`` and of the range
 slice ``hemera_slice``. The arithmetic behind the echo samples and the pulse
-timing are in the specification (``doc/specification.rst``).
+timing are in the HEMERA-RTS specification.
 
 Top-level ports
 ---------------
@@ -161,11 +161,182 @@ no further motion word until that pulse has been read.
 Control ring
 ------------
 
-The ring carries frames of four bytes through the top's node (node 0) and
-the nodes of slices 0 to 3 (nodes 1 to 4). A byte that enters on
-``ring_in_*`` leaves on ``ring_out_*`` six ``ring_clk`` cycles later. The
-frame format, the register maps and the settings transfers are given in the
-specification, under Control ring.
+The ring is an 8-bit register path on ``ring_clk`` with a frame start bit. It
+runs from ``ring_in_*`` through the top's node (node 0) and the nodes of
+slices 0 to 3 (nodes 1 to 4), then through one register in the top to
+``ring_out_*``. Each node is one register stage, so a byte leaves six cycles
+after it enters. A frame is four bytes, the first marked by the start bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0, header
+     - [7] write (1) or read (0), [6:3] zero, [2:0] node
+   * - 1
+     - register address
+   * - 2
+     - write data, or for a read the data that the node puts in
+   * - 3, status
+     - [0] served, set by the node that performed the access; other bits pass
+
+A node serves a frame whose node field is its own and whose address it
+implements. A write stores byte 2. A read replaces byte 2 with the register's
+value. An apply is served only when it starts a transfer; while that node's
+previous transfer of the same kind is still pending, the frame passes
+unserved and you repeat it. A frame to an unmapped address passes unchanged. A write to a field ignores the
+bits above its width, and a read returns them as 0. A write to STATUS passes
+unserved, and a read of an apply address is served and returns 0. Send no
+frame in the first two ``ring_clk`` cycles after ``ring_rst_n`` rises, since
+the node is still held by its reset synchronizer.
+
+Top registers (node 0)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - default
+     - function
+   * - 0x00
+     - K0
+     - read/write
+     - 0x00
+     - K[7:0]
+   * - 0x01
+     - K1
+     - read/write
+     - 0x00
+     - K[15:8]
+   * - 0x02
+     - K2
+     - read/write
+     - 0x00
+     - K[23:16]
+   * - 0x03
+     - SHIFT
+     - read/write
+     - 0x0F
+     - [4:0] output shift S
+   * - 0x04
+     - PULSE_APPLY
+     - write
+     -
+     - moves K and SHIFT to the core as one set
+   * - 0x08
+     - LOAD_TARGET
+     - read/write
+     - 0x00
+     - [0] 0 for the scatterer banks, 1 for the table
+   * - 0x09
+     - LOAD_ADDR0
+     - read/write
+     - 0x00
+     - start address [7:0]
+   * - 0x0A
+     - LOAD_ADDR1
+     - read/write
+     - 0x00
+     - start address [11:8] in [3:0]
+   * - 0x0B
+     - LOAD_APPLY
+     - write
+     -
+     - moves target and start address to the load, which restarts there
+   * - 0x0C
+     - STATUS
+     - read
+     -
+     - [0] pulse set pending, [1] load set pending, [2] core ready
+
+Reads of an apply address return 0. The start address counts scatterers
+(0 to 4,095) or table words (0 to 255, bits [7:0]).
+
+Slice registers (node 1 + k)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - default
+     - function
+   * - 0x00
+     - TAP_INDEX
+     - read/write
+     - 0x00
+     - [5:0] tap number, incremented by each served TAP_APPLY, from 63 to 0
+   * - 0x01 to 0x04
+     - TAP0 to TAP3
+     - read/write
+     - 0x00
+     - tap word bytes: I[7:0], I[15:8], Q[7:0], Q[15:8]
+   * - 0x05
+     - TAP_APPLY
+     - write
+     -
+     - moves TAP_INDEX and the tap word to the core
+   * - 0x0C
+     - STATUS
+     - read
+     -
+     - [0] tap write pending
+
+A slice's core writes a transferred tap into its tap SRAM only between lines,
+before it starts the next convolution, so a line never mixes two chirps. The
+tap apply stays pending until the tap is in the SRAM. A core reset in that
+time loses the tap, and STATUS then reads 0, so write it again.
+
+Settings transfer
+~~~~~~~~~~~~~~~~~
+
+An apply copies the staging registers into a holding register without a
+reset and raises a request. The core samples the request through a two-flop
+synchronizer, takes the held word, and answers with an acknowledge that the
+ring samples the same way. The four-phase handshake ends when both are low
+again, and the transfer is pending until then. The top runs one such
+transfer for the pulse set {K, SHIFT} and one for the load set {target, start
+address}. Each slice runs one for its tap writes.
+
+The core keeps its copy of the pulse set, and the top latches it into the
+pulse when it accepts a motion word. After a core reset the core raises a
+request of its own through a synchronizer, and the ring answers with a
+transfer of the last applied pulse set. After a ring reset the ring applies
+its default pulse set. The load set moves only by LOAD_APPLY.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - load against a pulse
+     - the pulse wins: ``load_ready`` is low from the acceptance of a motion
+       word until its end token has been sent
+   * - motion word against a half-done scatterer load
+     - the word is accepted; the scatterer is written when its second beat is
+       accepted, after the pulse
+   * - load beat and motion word accepted in the same cycle
+     - the beat is written before the pulse's first read
+   * - pulse set transfer against a pulse
+     - a pulse uses the set that the core held when its motion word was
+       accepted
+   * - tap write against a convolution
+     - the tap is written before the next line starts
+   * - several contributions on one bin
+     - each is added in scatterer order, one per cycle, with saturation
+   * - an apply while a transfer of its kind is pending
+     - the frame passes unserved
+   * - LOAD_APPLY during a load
+     - the load restarts at the new target and address with beat 0
 
 Slice ports
 -----------
