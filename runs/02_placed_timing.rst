@@ -82,3 +82,12 @@ must build the lead, and it is not yet built.
      - prefix adders
      - -0.874 ns
      - -1.54 ns
+
+   * - top
+     - sizing repair and SRAM lead
+     - +1.332 ns
+     - 0 ns
+
+A fresh clone of commit ``02afeda``, run by ``make ci`` at 8 threads, gave the
+same slack at both levels to the picosecond. What was not checked: hold,
+which waits for the clock tree, and timing after routing.

@@ -68,7 +68,8 @@ The test command, which CI runs:
 It runs the lock, design, bench and mutant checks of both levels, the slice's
 flow through placement with its floorplan check, the top's placement and
 floorplan check, and `signoff run --early` on both placed databases. It ends
-with a line `N passed, N failed`.
+with a line `N passed, N failed`, and took 12 minutes on a fresh clone of
+commit `02afeda`.
 
 The stages of one level:
 
