@@ -107,3 +107,28 @@ ci-flow:
 # Continuous integration: function and mutants of both levels, the flow through placement, and early sign-off
 ci:
 	scripts/ci.sh
+
+.PHONY: cts groute
+cts: build/$(LEVEL)/cts/cts.odb
+groute: build/$(LEVEL)/route/route.odb
+
+# Clock trees, SRAM clock lead and timing repair
+build/%/cts/cts.odb: build/%/place/place.odb FORCE
+	@flow/stage.sh $(@D)/cts.stamp $@ $(@D)/cts.log \
+		build/$*/place/place.stamp $(call sdc_files,$*) $(call stage_files,$*,cts) $(TOOLS) -- \
+		env LEVEL=$* STAGE_DIR=$(@D) $(OPENROAD) flow/cts.tcl
+
+# Global routing
+build/%/route/route.odb: build/%/cts/cts.odb FORCE
+	@flow/stage.sh $(@D)/route.stamp $@ $(@D)/route.log \
+		build/$*/cts/cts.stamp $(call sdc_files,$*) $(call stage_files,$*,route) $(TOOLS) -- \
+		env LEVEL=$* STAGE_DIR=$(@D) $(OPENROAD) flow/route.tcl
+
+# Detailed routing, from global routes without overflow that time within the limit
+.PHONY: droute
+droute: build/$(LEVEL)/droute/droute.odb
+build/%/droute/droute.odb: build/%/route/route.odb FORCE
+	@flow/stage.sh $(@D)/droute.stamp $@ $(@D)/droute.log \
+		build/$*/route/route.stamp build/$*/route/timing.rpt flow/droute.tcl flow/kit.tcl flow/common.tcl \
+		flow/settings/$*/route.tcl $(KIT_VIEWS) $(TOOLS) -- \
+		env LEVEL=$* STAGE_DIR=$(@D) $(OPENROAD) flow/droute.tcl

@@ -84,10 +84,21 @@ standard-cell area without the SRAMs and the slices.
      - not routed
      - not recorded
 
+   * - clock tree, 1.0 ns SRAM lead
+     - slice
+     - detailed route
+     - +0.330 (extracted), -0.097 at global route
+     - 0 (extracted)
+     - +0.070 slow, -0.074 fast
+     - 0
+     - 0 router violations
+     - 364,346
+
 The area of the first two placements is the synthesis estimate of the cells
 as the floorplan holds them; the last slice row is read from its placed
 database. The records behind these rows are the pages on the choice of taps
-per cycle and on placed timing in this folder.
+per cycle, on placed timing and on the slice's clock tree and routing in this
+folder.
 
 The bench runs of the same period:
 

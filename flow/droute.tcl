@@ -1,0 +1,32 @@
+# Detailed routing
+
+source flow/common.tcl
+source flow/settings/$level/route.tcl
+
+# Start only from global routes that time within the limit
+set summary [open build/$level/route/timing.rpt]
+set slack {}
+foreach line [split [read $summary] "\n"] {
+    regexp {^slow\s+setup\s+worst slack\s+(\S+) ns} $line -> slack
+}
+close $summary
+if {$slack eq {}} {
+    fail "no slow-corner setup slack in build/$level/route/timing.rpt"
+}
+if {$slack < $route_detail_min_slack} {
+    fail "global-route setup slack $slack ns is below $route_detail_min_slack ns"
+}
+read_stage route
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_min_layer-$route_max_layer
+
+# Route in detail
+utl::teeStringBegin
+detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+set messages [utl::teeStringEnd]
+set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
+if {$violations eq {}} {
+    fail "no violation count in the detailed router's output"
+}
+puts "droute: $violations violations"
+
+write_stage droute

@@ -1,0 +1,50 @@
+# Global routing
+
+source flow/common.tcl
+source flow/settings/$level/route.tcl
+read_stage cts
+read_timing_views
+set_dont_use $kit_dont_use
+set ::clock_tree_built 1
+read_constraints
+
+# Route globally with tracks held back on the lower layers
+# Crowded Metal2 and Metal3 slow the detailed router most, so those layers keep the largest share free.
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_min_layer-$route_max_layer
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $stage_dir/congestion.rpt -allow_congestion -verbose
+
+# Repair setup and hold on the routed parasitics, and route the changed nets again
+# Setup is repaired by sizing first, as in the stages before, and then with every move for what is left.
+estimate_parasitics -global_routing
+report_timing_summary $stage_dir/timing_before_repair.rpt
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin -sequence sizeup,swap
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+check_placement -verbose
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt -allow_congestion -verbose
+set messages [utl::teeStringEnd]
+
+# Read the overflow from the router's final congestion table
+if {![regexp {Final congestion report.*?\nTotal\s[^\n]*?(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*\n} $messages -> horizontal vertical overflow]} {
+    fail "no final congestion table in the global router's output"
+}
+puts "route: overflow $overflow ($horizontal horizontal, $vertical vertical)"
+
+# Report timing at both corners on the routes
+estimate_parasitics -global_routing
+report_timing_summary $stage_dir/timing.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded \
+    -scenes [lindex $kit_corners 1] > $stage_dir/timing_hold.rpt
+
+write_stage route
+
+# Stop the flow on overflow, which detailed routing cannot clear
+if {$overflow > 0} {
+    fail "global route left $overflow overflow, see $stage_dir/congestion.rpt"
+}

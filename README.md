@@ -11,8 +11,9 @@ range-slice partition with three SRAMs each.
 ![Placed top level](runs/hemera_placed.png)
 
 The design is **not signed off**. Both levels are synthesized and placed on
-their designed floorplans. Clock trees, routing, GDS and the full sign-off run
-are the next work.
+their designed floorplans, and the slice is also clock-tree built and routed
+with no router violation. The top's tree and routing, fill, GDS, the hand-off
+views and the full sign-off run are the next work.
 
 ## Targets and results
 
@@ -26,8 +27,8 @@ are the next work.
 | channels between partitions | 40 um | 30.24 um | floorplan check, `ce43b0b` |
 | layers | slice Metal5 and TopMetal1 grid, top TopMetal1 and TopMetal2 | as set, checked on the placed databases | floorplan check, `ce43b0b` |
 | TopMetal2 spacing | 5 um beside wide lines | met on the placed top | floorplan check, `ce43b0b` |
-| clock insertion and skew | 5.1 ns, 0.8 ns | not measured, no tree yet | |
-| hold buffers | under 10% of cell area | not measured, no hold repair yet | |
+| clock insertion and skew | 5.1 ns, 0.8 ns | slice alone: 2.27 to 2.57 ns from its pin, 0.30 ns skew on `clk`; top and flat not measured | slice clock tree record |
+| hold buffers | under 10% of cell area | slice: 1.03% after its tree; top not built | slice clock tree record |
 | static IR drop | 3% (1.5% a level) | not measured | |
 | setup and hold at both corners, both modes | no negative slack | not run (needs the routed layout) | |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 27/30 and 18/20, top 29/30 and 19/20 | sign-off mutants, `e8fb0d0` |
@@ -78,6 +79,7 @@ The stages of one level:
     make abstract
     make place LEVEL=hemera
     make check-floorplan LEVEL=hemera
+    make cts groute droute LEVEL=hemera_slice
 
 `THREADS` sets the thread count (default 8). Each stage writes its database
 under `build/LEVEL/STAGE/` and runs again only when the content of its inputs
@@ -86,9 +88,13 @@ again.
 
 ## Open
 
-- Clock trees with the planned insertion, SRAM lead and skew, routing, GDS,
-  the hand-off views and the full `signoff run` at both levels are not built
-  or run yet, so none of their targets has a figure.
+- The slice's tree needs a 1.0 ns SRAM clock lead, not the planned 0.5 ns,
+  and clocks its flops 2.4 ns after its pin, not the planned 1.5 ns. Both
+  depart from the plan and are open. After detailed routing, extracted in a
+  scratch session, fast-corner hold misses by 0.074 ns on `echo_data` and 15
+  nets break antenna rules.
+- The top's tree and routing, GDS, the hand-off views, flat timing and the
+  full `signoff run` at both levels are not built or run yet.
 - Scan chains are not stitched. Every flop is a scan flop, and the scan ports
   are declared at both levels.
 - The slice is 23,900 cells without buffers at three taps a cycle, against the
