@@ -149,3 +149,12 @@ Second review
      - The load set moves only by its own apply; ring defaults leave the load
        alone.
      - bench ``load`` and ``ring_reset``
+
+Open after the first layout
+---------------------------
+
+The slice's first clock tree met the read-add-write loop only with a 1.0 ns
+SRAM clock lead, twice the plan's, and reached the slice's flops 2.4 ns after
+its clock pin, against the plan's 1.5 ns. Both change the clock plan that R11
+and the slice's port budgets rest on, and the plan has not been reviewed again
+with them.

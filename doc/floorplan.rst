@@ -92,8 +92,11 @@ the slow corner are at most 2.0 ns to the top's port registers, about 1.0 ns
 to each slice pin and about 1.5 ns more inside the slice, and at most 5.1 ns
 to any flop or SRAM clock pin. SRAM clock pins lead the registers around
 them by 0.5 ns, which the accumulator's one-cycle loop needs. Placement
-carries that lead as an ideal latency on the SRAM clock pins. The tree is not
-built yet.
+carries that lead as an ideal latency on the SRAM clock pins. The slice's
+built tree needed a lead of 1.0 ns and clocks the slice's flops 2.4 ns after
+its pin, so both figures depart from this plan and are open (see the run
+record on the slice's clock tree and routing). The top's tree is not built
+yet.
 
 Port budgets of the slice
 -------------------------

@@ -11,8 +11,8 @@ range-slice partition with three SRAMs each.
 ![Placed top level](runs/hemera_placed.png)
 
 The design is **not signed off**. Both levels are synthesized and placed on
-their designed floorplans, and the slice is also clock-tree built and routed
-with no router violation. The top's tree and routing, fill, GDS, the hand-off
+their designed floorplans, and the slice's clock tree is built and it is
+routed with no router violation. The top's tree and routing, fill, GDS, the hand-off
 views and the full sign-off run are the next work.
 
 ## Targets and results
