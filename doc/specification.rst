@@ -298,7 +298,11 @@ Memories
 Each wrapper registers the address, data, bit mask and enables of each port in
 front of the macro, so a read returns data in the second cycle after its
 request. The address and data registers have no reset, and the enables are
-cleared synchronously. The read data is not registered inside the wrapper. The
+cleared synchronously. The read data is not registered inside the wrapper.
+Port B of the window banks is the exception for write data: the slice
+registers the accumulator's raw 17-bit sums and the write-back data itself and
+saturates the sums on their way into the macro, which keeps the saturation out
+of the one-cycle read-add loop. The
 DLY pins are tied to 1, the bit masks to all ones except the tap SRAM's bits
 63:32, and the BIST pins are inactive.
 

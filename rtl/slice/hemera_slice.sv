@@ -240,6 +240,18 @@ module hemera_slice #(
   logic        port_b_write [2];
   logic [7:0]  port_b_addr [2];
   logic [31:0] port_b_wdata [2];
+  logic [1:0]  acc_write_q;
+  logic [1:0]  writeback_q;
+  logic [31:0] writeback_data_q;
+
+  // register the write data selects and the write-back data
+  // Port B takes its write data unregistered, a cycle after the request,
+  // because the accumulator's sum comes from its own register.
+  always_ff @(posedge clk) begin
+    acc_write_q <= acc_write_req;
+    writeback_q <= writeback_req;
+    writeback_data_q <= writeback_data;
+  end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_port
     assign port_a_req[bank] = acc_read_req[bank] | sample_req[bank] | stream_a_req[bank];
@@ -254,8 +266,8 @@ module hemera_slice #(
                              | ({8{stream_b_req[bank]}} & stream_addr)
                              | ({8{clear_req[bank]}} & clear_addr[bank])
                              | ({8{sweep_req}} & sweep_addr);
-    assign port_b_wdata[bank] = ({32{acc_write_req[bank]}} & acc_write_data)
-                              | ({32{writeback_req[bank]}} & writeback_data);
+    assign port_b_wdata[bank] = ({32{acc_write_q[bank]}} & acc_write_data)
+                              | ({32{writeback_q[bank]}} & writeback_data_q);
   end
 
   hemera_sram_2p_256x32 u_bank_a (

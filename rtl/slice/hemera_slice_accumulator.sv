@@ -45,6 +45,7 @@ module hemera_slice_accumulator (
   logic        sum_valid_1;
   logic        sum_bank_1;
   logic [7:0]  sum_word_1;
+  logic [33:0] sum_raw_1;
   logic [31:0] sum_1;
   logic [31:0] sum_2;
 
@@ -57,7 +58,7 @@ module hemera_slice_accumulator (
   logic signed [10:0] window_index;
   logic        same_as_2;
   logic        same_as_sum_1;
-  logic [31:0] new_value;
+  logic [33:0] total;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -138,15 +139,15 @@ module hemera_slice_accumulator (
     data_2 <= data_1;
     sum_bank_1 <= bank_2;
     sum_word_1 <= word_2;
-    sum_1 <= new_value;
+    sum_raw_1 <= total;
     sum_2 <= sum_1;
   end
 
   // add to the old value
-  // The macro read data enters this step without a register. The loop from
-  // the macro output through the add back into the write data register must
-  // close in one cycle, so the step is kept as its own module for synthesis.
-  hemera_slice_saturating_add u_add (
+  // The macro read data enters this step without a register, so the loop from
+  // the macro output through the add into the sum register must close in one
+  // cycle. The sum is registered before saturation to keep that loop short.
+  hemera_slice_read_add u_add (
     .bank_data_a  (read_data_a),
     .bank_data_b  (read_data_b),
     .sum_1        (sum_1),
@@ -156,17 +157,31 @@ module hemera_slice_accumulator (
     .take_sum_1   (take_sum_1),
     .take_sum_2   (take_sum_2),
     .contribution (data_2),
-    .result       (new_value)
+    .total        (total)
   );
 
+  // saturate the registered sum
+  assign sum_1[15:0] = saturate(sum_raw_1[16:0]);
+  assign sum_1[31:16] = saturate(sum_raw_1[33:17]);
+
+  function automatic logic [15:0] saturate(input logic [16:0] value);
+    if (value[16] != value[15]) begin
+      saturate = value[16] ? 16'h8000 : 16'h7fff;
+    end else begin
+      saturate = value[15:0];
+    end
+  endfunction
+
   // write the new value
+  // Request and address go to the bank's input registers a cycle ahead of the
+  // data, which leaves the saturated sum register in this cycle.
   always_comb begin
     write_req = 2'b00;
     write_req[bank_2] = hit_2;
   end
 
   assign write_addr = word_2;
-  assign write_data = new_value;
+  assign write_data = sum_1;
 
   // end token leaves behind the last write
   assign end_valid = end_2;

@@ -21,17 +21,18 @@ module hemera_sram_2p_256x32 (
   logic        a_wen_q;
   logic        a_ren_q;
   logic [7:0]  b_addr_q;
-  logic [31:0] b_wdata_q;
   logic        b_men_q;
   logic        b_wen_q;
   logic        b_ren_q;
 
   // register address and data
+  // Port B's write data arrives already registered. The slice registers the
+  // raw sum and saturates it on the way in, which keeps the saturation out of
+  // the read-add-write loop.
   always_ff @(posedge clk) begin
     a_addr_q <= a_addr;
     a_wdata_q <= a_wdata;
     b_addr_q <= b_addr;
-    b_wdata_q <= b_wdata;
   end
 
   // register enables, cleared by the sampled reset
@@ -76,7 +77,7 @@ module hemera_sram_2p_256x32 (
     .B_WEN       (b_wen_q),
     .B_REN       (b_ren_q),
     .B_ADDR      (b_addr_q),
-    .B_DIN       (b_wdata_q),
+    .B_DIN       (b_wdata),
     .B_DLY       (1'b1),
     .B_DOUT      (b_rdata),
     .B_BM        ({32{1'b1}}),

@@ -1,6 +1,6 @@
 // Accumulator read-add step
 
-module hemera_slice_saturating_add (
+module hemera_slice_read_add (
   input  logic [31:0] bank_data_a,
   input  logic [31:0] bank_data_b,
   input  logic [31:0] sum_1,
@@ -10,7 +10,7 @@ module hemera_slice_saturating_add (
   input  logic        take_sum_1,
   input  logic        take_sum_2,
   input  logic [31:0] contribution,
-  output logic [31:0] result
+  output logic [33:0] total
 );
 
   logic [31:0] old_value;
@@ -21,18 +21,8 @@ module hemera_slice_saturating_add (
                    | ({32{take_bank_a}} & bank_data_a)
                    | ({32{take_bank_b}} & bank_data_b);
 
-  // add I and Q with saturation
-  assign result[15:0] = saturate(old_value[15:0], contribution[15:0]);
-  assign result[31:16] = saturate(old_value[31:16], contribution[31:16]);
-
-  function automatic logic [15:0] saturate(input logic [15:0] left, input logic [15:0] right);
-    logic [16:0] total;
-    total = {left[15], left} + {right[15], right};
-    if (total[16] != total[15]) begin
-      saturate = total[16] ? 16'h8000 : 16'h7fff;
-    end else begin
-      saturate = total[15:0];
-    end
-  endfunction
+  // add I and Q, saturated after the register
+  assign total[16:0] = {old_value[15], old_value[15:0]} + {contribution[15], contribution[15:0]};
+  assign total[33:17] = {old_value[31], old_value[31:16]} + {contribution[31], contribution[31:16]};
 
 endmodule
