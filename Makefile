@@ -40,6 +40,7 @@ pdn: build/$(LEVEL)/pdn/pdn.odb
 place: build/$(LEVEL)/place/place.odb
 abstract: build/hemera_slice/abstract/hemera_slice.lef
 image: runs/$(LEVEL)_placed.png
+routed-image: runs/$(LEVEL)_routed.png
 
 # Each stage runs through flow/stage.sh, which compares the content of the stage's inputs, the stamps of the stages
 # before it included, with the last successful run. Make itself only orders the stages.
@@ -76,33 +77,71 @@ build/%/place/place.odb: build/%/pdn/pdn.odb FORCE
 		build/$*/pdn/pdn.stamp $(call sdc_files,$*) $(call stage_files,$*,place) $(TOOLS) -- \
 		env LEVEL=$* STAGE_DIR=$(@D) $(OPENROAD) flow/place.tcl
 
+# Scan chains
+.PHONY: scan
+scan: build/$(LEVEL)/scan/scan.odb
+build/%/scan/scan.odb: build/%/place/place.odb FORCE
+	@flow/stage.sh $(@D)/scan.stamp $@ $(@D)/scan.log \
+		build/$*/place/place.stamp $(call sdc_files,$*) $(call stage_files,$*,scan) $(TOOLS) -- \
+		env LEVEL=$* STAGE_DIR=$(@D) $(OPENROAD) flow/scan.tcl
+
+# Scan shift simulation of every chain, on the final netlists unless NETLIST (and SLICE_NETLIST at the top) are given
+NETLIST ?= build/$(LEVEL)/final/final.v
+SLICE_NETLIST ?= build/hemera_slice/final/final.v
+SCAN_SHIFT_DIR ?= build/$(LEVEL)/scan_shift
+block_netlists = $(if $(filter hemera,$(LEVEL)),$(SLICE_NETLIST))
+
+.PHONY: scan-shift scan-shift-fails
+scan-shift:
+	python3 scripts/scan_shift.py run $(LEVEL) $(SCAN_SHIFT_DIR) $(NETLIST) $(block_netlists)
+
+# Show that the simulation fails on a copy of the netlist with one flop left out of chain 0
+scan-shift-fails:
+	python3 scripts/scan_shift.py break $(LEVEL) $(NETLIST) $(SCAN_SHIFT_DIR)/broken/netlist.v
+	status=0; python3 scripts/scan_shift.py run $(LEVEL) $(SCAN_SHIFT_DIR)/broken $(SCAN_SHIFT_DIR)/broken/netlist.v \
+		$(block_netlists) | tee $(SCAN_SHIFT_DIR)/broken/scan_shift.log || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^scan_shift: FAIL scan_out\[0\]' $(SCAN_SHIFT_DIR)/broken/scan_shift.log; then \
+		echo "scan-shift-fails: the broken chain was not reported"; exit 1; fi; \
+	echo "scan-shift-fails: the broken chain was reported"
+
 # Abstract and timing views of the slice, one session for each corner
-build/hemera_slice/abstract/hemera_slice.lef: build/hemera_slice/place/place.odb FORCE
+# The views come from the final database, or from the placed one where the top is placed early (CI).
+ABSTRACT_SOURCE ?= final
+build/hemera_slice/abstract/hemera_slice.lef: build/hemera_slice/$(ABSTRACT_SOURCE)/$(ABSTRACT_SOURCE).odb FORCE
 	@flow/stage.sh $(@D)/abstract.stamp $@ $(@D)/abstract.log \
-		build/hemera_slice/place/place.stamp flow/abstract.tcl flow/kit.tcl flow/common.tcl $(KIT_VIEWS) \
+		build/hemera_slice/$(ABSTRACT_SOURCE)/$(ABSTRACT_SOURCE).stamp flow/abstract.tcl flow/kit.tcl flow/common.tcl $(KIT_VIEWS) \
 		$(call sdc_files,hemera_slice) $(TOOLS) -- \
 		bash -c 'for corner in fast slow typ; do \
-			LEVEL=hemera_slice CORNER=$$corner STAGE_DIR=$(@D) $(OPENROAD) flow/abstract.tcl || exit 1; done'
+			LEVEL=hemera_slice CORNER=$$corner SOURCE_STAGE=$(ABSTRACT_SOURCE) STAGE_DIR=$(@D) \
+			$(OPENROAD) flow/abstract.tcl || exit 1; done'
 
-# Layout picture
+# Layout pictures, placed and routed
 runs/%_placed.png: build/%/place/place.odb FORCE
 	@flow/stage.sh build/$*/image/image.stamp $@ build/$*/image/image.log \
 		build/$*/place/place.stamp flow/image.tcl $(TOOLS) -- \
-		env LEVEL=$* IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+		env LEVEL=$* STAGE=place IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+	@echo "image: $@, $$(stat -c %s $@) bytes"
+
+runs/%_routed.png: build/%/final/final.odb FORCE
+	@flow/stage.sh build/$*/image/routed.stamp $@ build/$*/image/routed.log \
+		build/$*/final/final.stamp flow/image.tcl $(TOOLS) -- \
+		env LEVEL=$* STAGE=final IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
 	@echo "image: $@, $$(stat -c %s $@) bytes"
 
 # Floorplan and scan check of the placed level
-check-floorplan: build/$(LEVEL)/place/place.odb $(BLOCK_VIEWS_$(LEVEL))
-	LEVEL=$(LEVEL) $(OPENROAD) scripts/check_floorplan.tcl
+# The chains are checked too from the scan stage on
+STAGE ?= place
+check-floorplan: build/$(LEVEL)/$(STAGE)/$(STAGE).odb $(BLOCK_VIEWS_$(LEVEL))
+	LEVEL=$(LEVEL) STAGE=$(STAGE) $(OPENROAD) scripts/check_floorplan.tcl
 
 # Show that the check fails on a database with planted faults
-check-floorplan-fails: build/$(LEVEL)/place/place.odb $(BLOCK_VIEWS_$(LEVEL))
-	OPENROAD="$(OPENROAD)" scripts/check_floorplan_fails.sh $(LEVEL)
+check-floorplan-fails: build/$(LEVEL)/$(STAGE)/$(STAGE).odb $(BLOCK_VIEWS_$(LEVEL))
+	STAGE=$(STAGE) OPENROAD="$(OPENROAD)" scripts/check_floorplan_fails.sh $(LEVEL)
 
-# Continuous integration: the slice through placement, with both syntheses side by side
+# Continuous integration: the slice through placement and scan, with both syntheses side by side
 ci-flow:
 	$(MAKE) -j 2 build/hemera_slice/synth/netlist.v build/hemera/synth/netlist.v
-	$(MAKE) place check-floorplan check-floorplan-fails LEVEL=hemera_slice
+	$(MAKE) scan check-floorplan check-floorplan-fails LEVEL=hemera_slice STAGE=scan
 
 # Continuous integration: function and mutants of both levels, the flow through placement, and early sign-off
 ci:
@@ -113,9 +152,9 @@ cts: build/$(LEVEL)/cts/cts.odb
 groute: build/$(LEVEL)/route/route.odb
 
 # Clock trees, SRAM clock lead and timing repair
-build/%/cts/cts.odb: build/%/place/place.odb FORCE
+build/%/cts/cts.odb: build/%/scan/scan.odb FORCE
 	@flow/stage.sh $(@D)/cts.stamp $@ $(@D)/cts.log \
-		build/$*/place/place.stamp $(call sdc_files,$*) $(call stage_files,$*,cts) $(TOOLS) -- \
+		build/$*/scan/scan.stamp $(call sdc_files,$*) $(call stage_files,$*,cts) $(TOOLS) -- \
 		env LEVEL=$* STAGE_DIR=$(@D) $(OPENROAD) flow/cts.tcl
 
 # Global routing
@@ -132,3 +171,141 @@ build/%/droute/droute.odb: build/%/route/route.odb FORCE
 		build/$*/route/route.stamp build/$*/route/timing.rpt flow/droute.tcl flow/kit.tcl flow/common.tcl \
 		flow/settings/$*/route.tcl $(KIT_VIEWS) $(TOOLS) -- \
 		env LEVEL=$* STAGE_DIR=$(@D) $(OPENROAD) flow/droute.tcl
+
+# Timing and antenna repair on the routed database
+.PHONY: eco final gds
+eco: build/$(LEVEL)/eco/eco.odb
+build/%/eco/eco.odb: build/%/droute/droute.odb FORCE
+	@flow/stage.sh $(@D)/eco.stamp $@ $(@D)/eco.log \
+		build/$*/droute/droute.stamp $(call sdc_files,$*) flow/eco.tcl flow/kit.tcl flow/common.tcl \
+		flow/settings/$*/route.tcl $(KIT_VIEWS) $(TOOLS) -- \
+		env LEVEL=$* STAGE_DIR=$(@D) $(OPENROAD) flow/eco.tcl
+
+# Fill, final database, netlist and DEF
+final: build/$(LEVEL)/final/final.odb
+build/%/final/final.odb: build/%/eco/eco.odb FORCE
+	@flow/stage.sh $(@D)/final.stamp $@ $(@D)/final.log \
+		build/$*/eco/eco.stamp flow/final.tcl flow/kit.tcl flow/common.tcl $(KIT_VIEWS) $(TOOLS) -- \
+		env LEVEL=$* STAGE_DIR=$(@D) SOURCE_STAGE=eco $(OPENROAD) flow/final.tcl
+
+# GDS, streamed with every LEF named in full and each macro's layout merged
+KIT_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach sram,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(sram).gds)
+KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach sram,$(SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+BLOCK_GDS_hemera := build/hemera_slice/final/final.gds
+BLOCK_GDS_STAMPS_hemera := build/hemera_slice/final/gds.stamp
+gds: build/$(LEVEL)/final/final.gds
+build/%/final/final.gds: build/%/final/final.odb $$(BLOCK_GDS_$$*) FORCE
+	@flow/stage.sh $(@D)/gds.stamp $@ $(@D)/gds.log \
+		build/$*/final/final.stamp $(BLOCK_GDS_STAMPS_$*) flow/gds.py $(KIT_LEFS) $(KIT_GDS) $(BLOCK_VIEWS_$*) \
+		$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map $(TOOLS) -- \
+		env GDS_LEFS="$(KIT_LEFS) $(BLOCK_VIEWS_$*)" GDS_FILES="$(KIT_GDS) $(BLOCK_GDS_$*)" \
+		GDS_LAYER_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+		$(PYTHON_EXE) flow/gds.py build/$*/final/final.def $@ $*
+
+# Own checks: hold cells, flat utilization, TopMetal2 spacing and four-state reset simulation
+CHECK_SLICE_DB ?= build/hemera_slice/final/final.odb
+CHECK_TOP_DB ?= build/hemera/final/final.odb
+CHECK_SLICE_GDS ?= build/hemera_slice/final/final.gds
+CHECK_TOP_GDS ?= build/hemera/final/final.gds
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECK_DIR ?= build/checks
+CHECK_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
+HOLD_LIMIT_PCT ?= 10
+HOLD_NAMES ?= hold*
+UTIL_MIN_PCT ?=
+UTIL_MAX_PCT ?=
+
+.PHONY: hold-buffers flat-utilization tm2-spacing four-state checks-fail
+
+hold-buffers:
+	@mkdir -p $(CHECK_DIR)
+	SLICE_DB=$(CHECK_SLICE_DB) TOP_DB=$(CHECK_TOP_DB) HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) HOLD_NAMES='$(HOLD_NAMES)' \
+		$(CHECK_OPENROAD) scripts/hold_buffers.tcl | tee $(CHECK_DIR)/hold_buffers.log
+
+flat-utilization:
+	@mkdir -p $(CHECK_DIR)
+	SLICE_DB=$(CHECK_SLICE_DB) TOP_DB=$(CHECK_TOP_DB) UTIL_MIN_PCT=$(UTIL_MIN_PCT) UTIL_MAX_PCT=$(UTIL_MAX_PCT) \
+		$(CHECK_OPENROAD) scripts/flat_utilization.tcl | tee $(CHECK_DIR)/flat_utilization.log
+
+tm2-spacing:
+	$(CHECK_PYTHON) scripts/tm2_spacing.py $(CHECK_TOP_GDS) --bare $(CHECK_SLICE_GDS) \
+		--report $(CHECK_DIR)/tm2_spacing.rpt
+
+# Netlists of the top and the slice, when given, are simulated at gate level as well
+FOUR_STATE_NETLISTS ?=
+four-state:
+	FOUR_STATE_DIR=$(CHECK_DIR)/four_state scripts/four_state.sh hemera
+	FOUR_STATE_DIR=$(CHECK_DIR)/four_state scripts/four_state.sh hemera_slice
+	$(if $(FOUR_STATE_NETLISTS),FOUR_STATE_DIR=$(CHECK_DIR)/four_state_netlist \
+		scripts/four_state.sh hemera $(FOUR_STATE_NETLISTS))
+
+checks-fail:
+	CHECK_SLICE_DB=$(CHECK_SLICE_DB) CHECK_TOP_DB=$(CHECK_TOP_DB) CHECK_TOP_GDS=$(CHECK_TOP_GDS) \
+		CHECK_PYTHON=$(CHECK_PYTHON) CHECK_OPENROAD="$(CHECK_OPENROAD)" CHECK_DIR=$(CHECK_DIR) scripts/checks_fail.sh
+
+# Full rebuild and sign-off of both levels, hours long and outside CI
+# The slice is built and signed off first, because the top takes its views, its GDS and its sign-off run. Every step
+# runs even when one before it fails, and the target fails at the end if any did.
+.PHONY: signoff own-checks
+signoff:
+	status=0; \
+	$(MAKE) gds routed-image LEVEL=hemera_slice || exit 1; \
+	signoff run signoff/hemera_slice.toml || status=1; \
+	$(MAKE) abstract gds routed-image LEVEL=hemera || exit 1; \
+	signoff run signoff/hemera.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# Own checks on the final databases and on sign-off's extracted views
+own-checks:
+	status=0; \
+	for level in hemera_slice hemera; do $(MAKE) scan-shift LEVEL=$$level || status=1; done; \
+	for check in flat-timing flat-clock hold-buffers flat-utilization tm2-spacing four-state; do \
+		$(MAKE) $$check || status=1; done; \
+	exit $$status
+
+# Flat timing and clock report across both levels, from the sign-off runs' netlists and parasitics
+FLAT_TOP_NETLIST ?= build/signoff/hemera/layout/final.v
+FLAT_SLICE_NETLIST ?= build/signoff/hemera_slice/layout/final.v
+FLAT_TOP_PARASITICS ?= build/signoff/hemera/parasitics
+FLAT_SLICE_PARASITICS ?= build/signoff/hemera_slice/parasitics
+FLAT_DIR ?= build/flat
+FLAT_MIN_SLACK ?= 0.0
+# The specification's clock targets, and the plan's insertion to the top's port registers
+FLAT_INSERTION_LIMIT ?= 5.1
+FLAT_SKEW_LIMIT ?= 0.8
+FLAT_PORT_LIMIT ?= 2.0
+FLAT_ENV = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) FLAT_SLICE_PARASITICS=$(FLAT_SLICE_PARASITICS) \
+	FLAT_MIN_SLACK=$(FLAT_MIN_SLACK) FLAT_INSERTION_LIMIT=$(FLAT_INSERTION_LIMIT) \
+	FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) FLAT_PORT_LIMIT=$(FLAT_PORT_LIMIT)
+
+.PHONY: flat-timing flat-clock flat-fails
+
+# Setup and hold of the flat design in both modes at both corners, four sta runs side by side
+flat-timing:
+	env $(FLAT_ENV) FLAT_JOBS=4 tclsh scripts/flat_runs.tcl scripts/flat_timing.tcl $(FLAT_DIR)/timing \
+		func:slow func:fast shift:slow shift:fast
+
+# Clock insertion and skew by instance and SRAM in func mode at both corners
+flat-clock:
+	env $(FLAT_ENV) FLAT_JOBS=2 tclsh scripts/flat_runs.tcl scripts/flat_clock.tcl $(FLAT_DIR)/clock \
+		func:slow func:fast
+
+# Show each script failing once: flat timing without the slice's parasitics, and the clock report on a tightened skew
+flat-fails:
+	@rm -rf $(FLAT_DIR)/fails
+	@mkdir -p $(FLAT_DIR)/fails/no_parasitics
+	@echo "flat-fails: flat timing with an empty slice parasitics folder, log in $(FLAT_DIR)/fails/timing.log"
+	@if env $(FLAT_ENV) FLAT_SLICE_PARASITICS=$(FLAT_DIR)/fails/no_parasitics tclsh scripts/flat_runs.tcl \
+		scripts/flat_timing.tcl $(FLAT_DIR)/fails/timing func:slow >$(FLAT_DIR)/fails/timing.log; then \
+		echo "flat-fails: flat timing passed without the slice's parasitics"; exit 1; fi
+	@grep -h "^ERROR: missing file $(FLAT_DIR)/fails/no_parasitics/" $(FLAT_DIR)/fails/timing/func_slow/run.log
+	@echo "flat-fails: flat clock report with a skew limit of 0.001 ns, log in $(FLAT_DIR)/fails/clock.log"
+	@if env $(FLAT_ENV) FLAT_SKEW_LIMIT=0.001 tclsh scripts/flat_runs.tcl \
+		scripts/flat_clock.tcl $(FLAT_DIR)/fails/clock func:slow >$(FLAT_DIR)/fails/clock.log; then \
+		echo "flat-fails: flat clock report passed a skew limit of 0.001 ns"; exit 1; fi
+	@grep -o -w "clk skew in u_slice0 [0-9.]* ns over 0.001 ns" $(FLAT_DIR)/fails/clock/func_slow/run.log
+	@echo "flat-fails: both scripts failed as expected"

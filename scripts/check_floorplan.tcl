@@ -2,10 +2,11 @@
 
 set ::env(STAGE_DIR) build/$::env(LEVEL)/check
 source flow/common.tcl
+set database_stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 if {[info exists ::env(DATABASE)]} {
     set database $::env(DATABASE)
 } else {
-    set database build/$level/place/place.odb
+    set database build/$level/$database_stage/$database_stage.odb
 }
 puts "check_floorplan: $level from $database"
 read_db $database
@@ -244,19 +245,18 @@ if {$level eq "hemera"} {
 }
 
 # Check that every flop is a scan flop
-set scan_cells [dict values $kit_scan_twin]
-lappend scan_cells sg13g2_sdfbbp_1
+# Repair may upsize a scan flop, so any flop with a scan data pin counts, and delay cells are no latches.
 set faults 0
 set flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_*df* $master]} {
         incr flops
-        if {$master ni $scan_cells} {
+        if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
             puts "  [$inst getName] is a plain $master"
             incr faults
         }
-    } elseif {[string match sg13g2_dl* $master]} {
+    } elseif {[string match sg13g2_dl* $master] && ![string match sg13g2_dlygate* $master]} {
         puts "  [$inst getName] is a latch $master"
         incr faults
     }
@@ -453,6 +453,262 @@ foreach inst [$block getInsts] {
     }
 }
 verdict sram-inputs $faults "$first_stage SRAM input registers and $second_stage registers ahead of retained SRAMs without asynchronous reset"
+
+# Check the scan chains
+# Chains are traced from each scan input through buffers to the scan data pins, flop by flop, and each flop's clock
+# is traced back through buffers and clock gates to its port. Only the scan stage and later have chains.
+if {$database_stage ne "place"} {
+    source flow/settings/$level/scan.tcl
+
+    proc is_buffer {inst} {
+        set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+        return [expr {$cell ne {} && [get_property $cell is_buffer]}]
+    }
+
+    # Pins and ports that a net reaches through buffers
+    proc net_sinks {net} {
+        set sinks {}
+        set pending [list $net]
+        while {$pending ne {}} {
+            set pending [lassign $pending net]
+            foreach term [$net getITerms] {
+                if {![$term isInputSignal]} {
+                    continue
+                }
+                set inst [$term getInst]
+                if {[is_buffer $inst]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend pending [$output getNet]
+                        }
+                    }
+                } else {
+                    lappend sinks $term
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT"} {
+                    lappend sinks $bterm
+                }
+            }
+        }
+        return $sinks
+    }
+
+    # Cell that drives a net, through buffers
+    proc net_driver {net} {
+        while {$net ne "NULL"} {
+            set driver {}
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} {
+                    set driver [$term getInst]
+                }
+            }
+            if {$driver eq {} || ![is_buffer $driver]} {
+                return $driver
+            }
+            foreach term [$driver getITerms] {
+                if {[$term isInputSignal]} {
+                    set net [$term getNet]
+                }
+            }
+        }
+        return {}
+    }
+
+    # Port at the root of a flop's clock, through buffers and clock gates
+    proc clock_source {inst} {
+        set net [[$inst findITerm CLK] getNet]
+        while {$net ne "NULL"} {
+            if {[$net getBTerms] ne {}} {
+                return [[lindex [$net getBTerms] 0] getName]
+            }
+            set driver {}
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} {
+                    set driver [$term getInst]
+                }
+            }
+            if {$driver eq {}} {
+                return {}
+            } elseif {[$driver findITerm GCLK] ne "NULL"} {
+                set net [[$driver findITerm CLK] getNet]
+            } elseif {[is_buffer $driver]} {
+                foreach term [$driver getITerms] {
+                    if {[$term isInputSignal]} {
+                        set net [$term getNet]
+                    }
+                }
+            } else {
+                return "[[$driver getMaster] getName] [$driver getName]"
+            }
+        }
+        return {}
+    }
+
+    proc is_scan_data {sink} {
+        return [expr {[string match *ITerm* $sink] && [[$sink getMTerm] getName] eq "SCD"}]
+    }
+
+    set scan_flops {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] ne "NULL"} {
+            dict set scan_flops [$inst getName] $inst
+        }
+    }
+
+    # Trace the chains
+    set chains {}
+    set chain_of {}
+    set chain_faults 0
+    set domain_faults 0
+    set passing 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+            continue
+        }
+        set sinks [net_sinks [$bterm getNet]]
+        if {[llength $sinks] == 1 && [string match *ITerm* $sinks] && [[[$sinks getInst] getMaster] isBlock]} {
+            set driver [net_driver [[$block findBTerm "scan_out\[$index\]"] getNet]]
+            if {$driver ne [$sinks getInst]} {
+                puts "  scan_out\[$index\] does not come back from [[$sinks getInst] getName], which takes scan_in\[$index\]"
+                incr chain_faults
+            }
+            incr passing
+            continue
+        }
+        set flops {}
+        set net [$bterm getNet]
+        set end {}
+        while {1} {
+            set sinks [net_sinks $net]
+            set next [lmap sink $sinks {expr {[is_scan_data $sink] ? $sink : [continue]}}]
+            foreach sink $sinks {
+                if {[string match *ITerm* $sink] && [[[$sink getInst] getMaster] isBlock]
+                    && [string match scan_in* [[$sink getMTerm] getName]]} {
+                    puts "  chain $index runs into the chain of [[$sink getInst] getName]"
+                    incr domain_faults
+                }
+            }
+            if {[llength $next] > 1} {
+                set last [expr {$flops eq {} ? "scan_in\[$index\]" : [[lindex $flops end] getName]}]
+                puts "  chain $index forks after $last"
+                incr chain_faults
+            }
+            if {$next eq {}} {
+                set end [lmap sink $sinks {expr {[string match *BTerm* $sink] ? [$sink getName] : [continue]}}]
+                break
+            }
+            set inst [[lindex $next 0] getInst]
+            if {[dict exists $chain_of [$inst getName]]} {
+                puts "  chain $index runs into [$inst getName] a second time"
+                incr chain_faults
+                break
+            }
+            dict set chain_of [$inst getName] $index
+            lappend flops $inst
+            set net [[$inst findITerm Q] getNet]
+            if {$net eq "NULL"} {
+                break
+            }
+        }
+        if {"scan_out\[$index\]" ni $end} {
+            puts "  chain $index stops after [llength $flops] flops without reaching scan_out\[$index\]"
+            incr chain_faults
+        }
+        dict set chains $index $flops
+    }
+
+    # Check that every scan flop is on a chain and takes scan_en
+    set enabled {}
+    foreach sink [net_sinks [[$block findBTerm scan_en] getNet]] {
+        if {[string match *ITerm* $sink]} {
+            dict set enabled [[$sink getInst] getName] [[$sink getMTerm] getName]
+        }
+    }
+    set missing 0
+    set disabled 0
+    dict for {name inst} $scan_flops {
+        if {![dict exists $chain_of $name]} {
+            incr missing
+        }
+        if {![dict exists $enabled $name] || [dict get $enabled $name] ne "SCE"} {
+            incr disabled
+        }
+    }
+    if {$missing > 0} {
+        puts "  $missing scan flop(s) on no chain"
+    }
+    if {$disabled > 0} {
+        puts "  $disabled scan flop(s) with SCE not on scan_en"
+    }
+    set lengths [lmap {index flops} $chains {expr {"$index:[llength $flops]"}}]
+    verdict chains [expr {$chain_faults + $missing + $disabled}] "[dict size $scan_flops] scan flops on\
+        [dict size $chains] chains (chain:length $lengths), SCE on scan_en, $passing scan inputs into blocks"
+
+    # Check that each chain stays in one clock and one instance
+    set domains {}
+    dict for {index flops} $chains {
+        set clocks {}
+        foreach inst $flops {
+            dict incr clocks [clock_source $inst]
+        }
+        if {[dict size $clocks] != 1} {
+            puts "  chain $index mixes clocks: $clocks"
+            incr domain_faults
+        }
+        set clock [lindex [dict keys $clocks] 0]
+        if {$clock ni {clk ring_clk}} {
+            puts "  chain $index is clocked through $clock"
+            incr domain_faults
+        }
+        dict lappend domains $clock [llength $flops]
+        if {[dict exists $scan_chains $index] && [dict get $scan_chains $index] ne $clock} {
+            puts "  chain $index runs on $clock, not [dict get $scan_chains $index]"
+            incr domain_faults
+        }
+    }
+    set summary [join [lmap {clock lengths} $domains {expr {"$clock $lengths"}}] {, }]
+    verdict chain-domains $domain_faults "each chain in one clock of $level ($summary)"
+
+    # Check that the chains of one clock differ by one flop at most
+    set faults 0
+    dict for {clock lengths} $domains {
+        set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+        if {$spread > 1} {
+            puts "  chains on $clock have lengths $lengths"
+            incr faults
+        }
+    }
+    verdict chain-balance $faults "chains of each clock within one flop of each other"
+
+    # Check that each synchronizer first stage feeds only its second stage and ends no chain
+    set faults 0
+    set first_stages 0
+    dict for {name inst} $scan_flops {
+        if {![regexp $scan_first_stage_pattern $name]} {
+            continue
+        }
+        incr first_stages
+        set pins {}
+        foreach sink [net_sinks [[$inst findITerm Q] getNet]] {
+            if {[string match *BTerm* $sink]} {
+                lappend pins [$sink getName]
+            } else {
+                lappend pins [list [[$sink getInst] getName] [[$sink getMTerm] getName]]
+            }
+        }
+        set second [lindex $pins 0 0]
+        if {[lsort $pins] ne [lsort [list [list $second D] [list $second SCD]]]} {
+            puts "  first stage $name feeds [join $pins {, }]"
+            incr faults
+        }
+    }
+    verdict chain-syncs $faults \
+        "$first_stages synchronizer first stages feed only their second stages, on the chain too"
+} else {
+    puts "chains: none before the scan stage, not checked"
+}
 
 puts "check_floorplan: $passed passed, $failed failed"
 if {$failed > 0} {

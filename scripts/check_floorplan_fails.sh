@@ -4,12 +4,13 @@
 set -e
 level=$1
 openroad=${OPENROAD:-openroad -no_init -no_splash -exit}
-faulty=build/$level/faulty
+stage=${STAGE:-place}
+faulty=build/$level/faulty/$stage
 mkdir -p "$faulty"
 
 # Plant one fault for each check
-echo "check_floorplan_fails: planting faults in $level"
-LEVEL=$level $openroad scripts/plant_faults.tcl >"$faulty/plant.log" 2>&1 || {
+echo "check_floorplan_fails: planting faults in $level at the $stage stage"
+LEVEL=$level STAGE=$stage $openroad scripts/plant_faults.tcl >"$faulty/plant.log" 2>&1 || {
     cat "$faulty/plant.log"
     echo "check_floorplan_fails: planting failed"
     exit 1
@@ -17,7 +18,7 @@ LEVEL=$level $openroad scripts/plant_faults.tcl >"$faulty/plant.log" 2>&1 || {
 grep '^plant:' "$faulty/plant.log"
 
 # Run the check, which must fail
-if LEVEL=$level DATABASE=$faulty/place.odb $openroad scripts/check_floorplan.tcl >"$faulty/check.log" 2>&1; then
+if LEVEL=$level STAGE=$stage DATABASE=$faulty/$stage.odb $openroad scripts/check_floorplan.tcl >"$faulty/check.log" 2>&1; then
     cat "$faulty/check.log"
     echo "check_floorplan_fails: the check passed a faulty database"
     exit 1

@@ -1,11 +1,12 @@
 # Faulty copy of a placed database
 
-set ::env(STAGE_DIR) build/$::env(LEVEL)/faulty
+set database_stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+set ::env(STAGE_DIR) build/$::env(LEVEL)/faulty/$database_stage
 source flow/common.tcl
-read_db build/$level/place/place.odb
+read_db build/$level/$database_stage/$database_stage.odb
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-set faulty build/$level/faulty
+set faulty build/$level/faulty/$database_stage
 set expected {}
 
 proc microns {value} {
@@ -130,7 +131,89 @@ if {$level eq "hemera"} {
     lappend expected topmetal2
 }
 
-write_db $faulty/place.odb
+# Break the chains of the scan stage
+if {$database_stage ne "place"} {
+    source flow/settings/$level/scan.tcl
+
+    proc flop_driving {term} {
+        foreach driver [[$term getNet] getITerms] {
+            if {[$driver isOutputSignal] && [[$driver getInst] findITerm SCD] ne "NULL"} {
+                return [$driver getInst]
+            }
+        }
+        return {}
+    }
+
+    proc flop_after {inst} {
+        foreach term [[[$inst findITerm Q] getNet] getITerms] {
+            if {[[$term getMTerm] getName] eq "SCD"} {
+                return [$term getInst]
+            }
+        }
+        return {}
+    }
+
+    proc is_synchronizer {inst} {
+        set first [flop_driving [$inst findITerm D]]
+        return [expr {[regexp $::scan_first_stage_pattern [$inst getName]]
+            || ($first ne {} && [regexp $::scan_first_stage_pattern [$first getName]])}]
+    }
+
+    # Collect the flops of each clock net that sit inside a chain
+    set inner {}
+    foreach inst [$block getInsts] {
+        set scan_data [$inst findITerm SCD]
+        if {$scan_data eq "NULL" || [$scan_data getNet] eq "NULL" || [is_synchronizer $inst]} {
+            continue
+        }
+        if {[flop_driving $scan_data] ne {} && [flop_after $inst] ne {}} {
+            dict lappend inner [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+    }
+
+    # Open the scan input of a flop on the ring clock chain
+    set broken [lindex [dict get $inner ring_clk] 10]
+    [$broken findITerm SCD] disconnect
+    puts "plant: [$broken getName] taken off its chain"
+    lappend expected chains
+
+    # Move a flop of the core clock chain to the ring clock
+    set moved [lindex [dict get $inner clk] 20]
+    set clock_pin [$moved findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$block findBTerm ring_clk] getNet]
+    puts "plant: [$moved getName] clocked by ring_clk"
+    lappend expected chain-domains
+
+    # Split the core clock chain after its first flop, onto new scan ports
+    set first [[lindex [[[$block findBTerm {scan_in[0]}] getNet] getITerms] 0] getInst]
+    set second [flop_after $first]
+    set index [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] scan_in*]]
+    set new_in [odb::dbNet_create $block planted_scan_in]
+    [odb::dbBTerm_create $new_in "scan_in\[$index\]"] setIoType INPUT
+    [odb::dbBTerm_create [[$first findITerm Q] getNet] "scan_out\[$index\]"] setIoType OUTPUT
+    [$second findITerm SCD] disconnect
+    [$second findITerm SCD] connect $new_in
+    puts "plant: chain 0 split after [$first getName] onto scan_in\[$index\] and scan_out\[$index\]"
+    lappend expected chain-balance
+
+    # Let a synchronizer first stage feed the flop after its second stage
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] ne "NULL" && [regexp $scan_first_stage_pattern [$inst getName]]} {
+            set second_stage [flop_after $inst]
+            set later [flop_after $second_stage]
+            if {$later ne {}} {
+                break
+            }
+        }
+    }
+    [$later findITerm SCD] disconnect
+    [$later findITerm SCD] connect [[$inst findITerm Q] getNet]
+    puts "plant: [$inst getName] feeds [$later getName] past its second stage"
+    lappend expected chain-syncs
+}
+
+write_db $faulty/$database_stage.odb
 set list [open $faulty/expected w]
 puts $list $expected
 close $list
