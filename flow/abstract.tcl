@@ -2,8 +2,12 @@
 
 source flow/common.tcl
 set corner $::env(CORNER)
-read_stage place
+set source_stage $::env(SOURCE_STAGE)
+read_stage $source_stage
 read_timing_views $corner
+if {$source_stage eq "final"} {
+    set ::clock_tree_built 1
+}
 read_constraints
 
 # Write the abstract with the fast session
@@ -12,9 +16,16 @@ if {$corner eq [lindex $kit_corners end]} {
     file rename -force $stage_dir/$level.lef.partial $stage_dir/$level.lef
 }
 
+# Annotate the wires, extracted once routed
+if {$source_stage eq "final"} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+
 # Write the timing view of this corner
 # Every port is driven ideally here, because a driving cell from the constraints would be counted into each arc
 # and the top would see its hold paths better than they are.
 set_drive 0 [all_inputs]
-estimate_parasitics -placement
 write_timing_model -library_name ${level}_$corner -cell_name $level $stage_dir/${level}_$corner.lib

@@ -2,12 +2,20 @@
 
 source flow/common.tcl
 source flow/settings/$level/cts.tcl
-read_stage place
+read_stage scan
 read_timing_views
 set_dont_use $kit_dont_use
 read_constraints
 set_routing_layers -signal $place_min_layer-$place_max_layer
 set block [ord::get_db_block]
+
+# Let legalization move cells further where a level asks for it
+set legalize_options [expr {[info exists cts_max_displacement] ? [list -max_displacement $cts_max_displacement] : {}}]
+
+# Estimate the clock wires on the layer that the router will give them
+if {[info exists cts_clock_wire_layer]} {
+    set_wire_rc -clock -layer $cts_clock_wire_layer
+}
 
 # Take the SRAM clock pins off the clock net
 # The tree builder balances every sink and ignores set_clock_latency on pins, so the SRAMs are left out of the tree
@@ -23,6 +31,25 @@ foreach inst [instances_of RM_IHPSG13_*] {
 }
 puts "cts: [llength [concat {*}[dict values $sram_clock_terms]]] SRAM clock pins taken off the tree"
 
+# Take the hardened blocks' clock pins off the clock nets
+# Balanced as sinks, a block's pin would be clocked with the top's registers and its own registers a whole block tree
+# later, and the tree builder delays the top's registers to match the block's inner latency. Each pin is hung on an
+# early tap near it once the tree is built.
+set block_clock_terms {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $synth_blackboxes} {
+        continue
+    }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getName] in {clk ring_clk}} {
+            lappend block_clock_terms [list $term [$net getName]]
+            $term disconnect
+        }
+    }
+}
+puts "cts: [llength $block_clock_terms] block clock pins taken off the tree"
+
 # Build the trees of clk and ring_clk
 # The root nets get no non-default rule, because one on them stopped timing repair after the tree (ODB-0445).
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
@@ -30,10 +57,28 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
+# Move the root buffers beside their clock pins
+# The tree builder puts a root at the middle of its sinks, which left the slice's clock pin with a 0.23 pF wire and
+# 0.5 ns of slew delay ahead of the first buffer.
+foreach clock_port {clk ring_clk} {
+    set pin_box [[$block findBTerm $clock_port] getBBox]
+    foreach term [[$block findNet $clock_port] getITerms] {
+        set inst [$term getInst]
+        if {[[$inst getMaster] isBlock] || ![$term isInputSignal]} {
+            continue
+        }
+        $inst setLocation [$pin_box xMin] [$pin_box yMin]
+        puts "cts: [$inst getName] moved beside the $clock_port pin"
+    }
+}
+
 # Propagate the clocks and read the port budgets again
 # Placement's ideal latency on the SRAM clock pins is not set again, since the branches below build the lead.
 set ::clock_tree_built 1
 read_constraints
+if {[info exists cts_clock_wire_layer]} {
+    set_wire_rc -clock -layer $cts_clock_wire_layer
+}
 estimate_parasitics -placement
 
 # Clock arrivals at the slow corner
@@ -59,25 +104,104 @@ proc mean_arrival {pins} {
     return [expr {$total / [llength $pins]}]
 }
 
-# Buffers of the clk tree, from the root down to the clock gates
-set tree_buffers {}
-set pending [list [$block findNet clk]]
-while {$pending ne {}} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach term [$net getITerms] {
-        set inst [$term getInst]
-        if {![$term isInputSignal] || [[$inst getMaster] getName] ni [concat $cts_buffers $cts_root_buffer]} {
-            continue
-        }
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL"} {
-            lappend tree_buffers $inst
-            lappend pending $output
+# Buffers of a clock's tree, from the root down to the clock gates
+proc tree_buffers_of {root} {
+    set buffers {}
+    set pending [list [[ord::get_db_block] findNet $root]]
+    while {$pending ne {}} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![$term isInputSignal] || [[$inst getMaster] getName] ni [concat $::cts_buffers $::cts_root_buffer]} {
+                continue
+            }
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend buffers $inst
+                lappend pending $output
+            }
         }
     }
+    return $buffers
 }
+set tree_buffers [tree_buffers_of clk]
 puts "cts: [llength $tree_buffers] buffers in the clk tree"
+
+# Registers behind one clock gate, found down its subtree
+proc gated_clock_pins {gate} {
+    set pins {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {$pending ne {}} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            if {[[$inst getMaster] getName] in [concat $::cts_buffers $::cts_root_buffer]} {
+                lappend pending [[$inst findITerm X] getNet]
+            } elseif {[[$term getMTerm] getName] eq "CLK"} {
+                lappend pins [get_pins [$inst getName]/CLK]
+            }
+        }
+    }
+    return $pins
+}
+
+# Lift each clock gate to an earlier tap of the tree
+# The tree builder leaves the registers behind a clock gate about one gate delay later than the rest, which with the
+# SRAMs' lead used up the skew limit. Each gate is moved up its own path from the root to the tap that brings its
+# registers closest to the mean of the ungated ones, on a tap that still has room under the fanout limit.
+set all_pins [register_clock_pins clk]
+foreach gate [instances_of $cts_clock_gate] {
+    set gated [gated_clock_pins $gate]
+    if {$gated eq {}} {
+        continue
+    }
+    set gated_names [lmap pin $gated {get_full_name $pin}]
+    set free {}
+    foreach pin $all_pins {
+        if {[get_full_name $pin] ni $gated_names} {
+            lappend free $pin
+        }
+    }
+    set target [mean_arrival $free]
+    set input [$gate findITerm CLK]
+    set best [list [$input getNet] [expr {abs([mean_arrival $gated] - $target)}]]
+    puts [format "cts: %s gates %d registers at %.3f ns, the others at %.3f ns" [$gate getName] [llength $gated] \
+        [mean_arrival $gated] $target]
+    set net [$input getNet]
+    for {set step 0} {$step < $cts_gate_lift_steps} {incr step} {
+        set driver {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq {} || $driver ni $tree_buffers} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+        set sinks [llength [lmap term [$net getITerms] {expr {[$term isInputSignal] ? 1 : [continue]}}]]
+        if {$sinks >= $cts_max_fanout} {
+            continue
+        }
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set miss [expr {abs([mean_arrival $gated] - $target)}]
+        puts [format "cts: %s on %s, its registers at %.3f ns" [$gate getName] [$net getName] [mean_arrival $gated]]
+        if {$miss < [lindex $best 1]} {
+            set best [list $net $miss]
+        }
+    }
+    $input disconnect
+    $input connect [lindex $best 0]
+    puts "cts: [$gate getName] left on [[lindex $best 0] getName]"
+}
+estimate_parasitics -placement
 
 # Registers that feed an SRAM or take its outputs, found through the logic between them
 proc neighbour_clock_pins {name registers} {
@@ -227,10 +351,60 @@ foreach {name terms} $sram_clock_terms {
     $input disconnect
     $input connect [[[lindex $best 0] findITerm X] getNet]
 }
+
+# Hang each block clock pin on the earliest tap near it
+# The tap is the tree buffer with the earliest arrival within a radius of the pin that has room under the fanout
+# limit, and a buffer at the pin drives the branch.
+set block_taps {}
+if {$block_clock_terms ne {}} {
+    set block_branch_master [[ord::get_db] findMaster $cts_block_buffer]
+}
+foreach entry $block_clock_terms {
+    lassign $entry term clock
+    set box [$term getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    set nearest {}
+    foreach inst [tree_buffers_of $clock] {
+        set output [[$inst findITerm X] getNet]
+        set sinks [llength [lmap load [$output getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]]
+        if {$sinks >= $cts_max_fanout} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+        set arrival [late_arrival [get_pins [$inst getName]/X]]
+        if {$nearest eq {} || $distance < [lindex $nearest 1]} {
+            set nearest [list $inst $distance $arrival]
+        }
+        if {$distance <= $cts_block_tap_radius && ($best eq {} || $arrival < [lindex $best 2])} {
+            set best [list $inst $distance $arrival]
+        }
+    }
+    if {$best eq {}} {
+        set best $nearest
+    }
+    if {$best eq {}} {
+        fail "no tap of the $clock tree for [[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    set label [string map {. _} [[$term getInst] getName]]_[[$term getMTerm] getName]
+    set buffer [odb::dbInst_create $block $block_branch_master block_clock_buffer_$label]
+    set branch [odb::dbNet_create $block block_clock_$label]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect [[[lindex $best 0] findITerm X] getNet]
+    [$buffer findITerm X] connect $branch
+    $term connect $branch
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    lappend block_taps [list [[$term getInst] getName]/[[$term getMTerm] getName] $clock]
+    puts [format "cts: %s/%s on %s, %.0f um away, tap at %.3f ns" [[$term getInst] getName] \
+        [[$term getMTerm] getName] [[lindex $best 0] getName] [lindex $best 1] [lindex $best 2]]
+}
 global_connect
 
 # Legalize the branch buffers
-detailed_placement
+detailed_placement {*}$legalize_options
 estimate_parasitics -placement
 
 # Repair setup by sizing, then hold at both corners, and legalize
@@ -238,10 +412,10 @@ estimate_parasitics -placement
 # legalization cost the SRAM read paths up to 0.2 ns, so setup is repaired once more with every move.
 repair_timing -setup -setup_margin $cts_setup_margin -sequence sizeup,swap
 repair_timing -hold -hold_margin $cts_hold_margin
-detailed_placement
+detailed_placement {*}$legalize_options
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
-detailed_placement
+detailed_placement {*}$legalize_options
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -276,6 +450,12 @@ foreach {name terms} $sram_clock_terms {
         puts $report $line
         puts "clock: $line"
     }
+}
+foreach entry $block_taps {
+    lassign $entry name clock
+    set line [format "%-26s latency %.3f ns at the block pin" $name [late_arrival [get_pins $name]]]
+    puts $report $line
+    puts "clock: $line"
 }
 close $report
 report_clock_skew -setup > $stage_dir/clock_skew.rpt

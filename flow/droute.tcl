@@ -17,7 +17,7 @@ if {$slack < $route_detail_min_slack} {
     fail "global-route setup slack $slack ns is below $route_detail_min_slack ns"
 }
 read_stage route
-set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_min_layer-$route_max_layer
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_layers
 
 # Route in detail
 utl::teeStringBegin
@@ -28,5 +28,9 @@ if {$violations eq {}} {
     fail "no violation count in the detailed router's output"
 }
 puts "droute: $violations violations"
+
+# Count the nets that break antenna rules
+set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
+puts "droute: $antenna_nets nets with antenna violations"
 
 write_stage droute

@@ -1,7 +1,8 @@
 # Layout picture
 
 set level $::env(LEVEL)
-read_db build/$level/place/place.odb
+set stage $::env(STAGE)
+read_db build/$level/$stage/$stage.odb
 
 # Hide the supply straps and the upper layers, so that cells, macros and pins stay visible
 set options {}

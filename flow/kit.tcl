@@ -33,6 +33,8 @@ set kit_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set kit_tie_high {sg13g2_tiehi L_HI}
 set kit_tie_low {sg13g2_tielo L_LO}
 set kit_buffer sg13g2_buf_4
+set kit_diode sg13g2_antennanp
+set kit_fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set kit_min_buffer {sg13g2_buf_1 A X}
 
 # Scan twins of the plain flops, as scan_replace picks them

@@ -3,14 +3,58 @@
 source flow/common.tcl
 source flow/settings/$level/route.tcl
 read_stage cts
+set block [ord::get_db_block]
+
+# Let legalization move cells further where a level asks for it
+set legalize_options [expr {[info exists route_max_displacement] ? [list -max_displacement $route_max_displacement] : {}}]
 read_timing_views
 set_dont_use $kit_dont_use
 set ::clock_tree_built 1
 read_constraints
 
+# Put a diode beside each pin across a hardened block's edge
+# The block's abstract has no antenna figures, so the router cannot see what a net into or out of a block collects.
+# A diode goes beside each block input on the net that drives it, and beside each gate that a block output drives.
+if {$synth_blackboxes ne {}} {
+    set diode_master [[ord::get_db] findMaster $kit_diode]
+    set diodes 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $synth_blackboxes} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[$term isInputSignal]} {
+                set places [list [$term getBBox]]
+            } else {
+                set places {}
+                foreach sink [$net getITerms] {
+                    if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+                        lappend places [[$sink getInst] getBBox]
+                    }
+                }
+            }
+            foreach box $places {
+                set diode [odb::dbInst_create $block $diode_master boundary_diode_$diodes]
+                [$diode findITerm A] connect $net
+                $diode setLocation [$box xMin] [$box yMin]
+                $diode setPlacementStatus PLACED
+                incr diodes
+            }
+        }
+    }
+    global_connect
+    detailed_placement {*}$legalize_options
+    check_placement -verbose
+    puts "route: $diodes diodes at the block edges"
+}
+
 # Route globally with tracks held back on the lower layers
 # Crowded Metal2 and Metal3 slow the detailed router most, so those layers keep the largest share free.
-set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_min_layer-$route_max_layer
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_layers
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -24,11 +68,16 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin -sequence sizeup,swap
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
-detailed_placement
+detailed_placement {*}$legalize_options
 check_placement -verbose
 utl::teeStringBegin
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt -allow_congestion -verbose
 set messages [utl::teeStringEnd]
+
+# Repair antennas with diodes on the global routes
+# The margin leaves room for the longer wires that detailed routing draws.
+repair_antennas -ratio_margin $route_antenna_margin -iterations $route_antenna_iterations
+check_placement -verbose
 
 # Read the overflow from the router's final congestion table
 if {![regexp {Final congestion report.*?\nTotal\s[^\n]*?(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*\n} $messages -> horizontal vertical overflow]} {

@@ -33,8 +33,8 @@ tally() {
     fi
 }
 
-# Check lock, design, bench and mutants of the slice, while the flow places it
-step function_hemera_slice signoff run signoff/hemera_slice.toml --only lock,design,bench,mutants -j 6 \
+# Check lock, design, bench, coverage and mutants of the slice, while the flow places it
+step function_hemera_slice signoff run signoff/hemera_slice.toml --only lock,design,bench,coverage,mutants -j 6 \
     --out build/signoff/ci_function_hemera_slice &
 function_job=$!
 step flow make ci-flow THREADS=8
@@ -42,20 +42,24 @@ tally flow $?
 wait "$function_job"
 tally function_hemera_slice $?
 
-# Check the top's function, while the top is placed and checked
-step function_hemera signoff run signoff/hemera.toml --only lock,design,bench,mutants -j 6 \
+# Check the top's function, while the top is placed, stitched and checked
+step function_hemera signoff run signoff/hemera.toml --only lock,design,bench,coverage,mutants -j 6 \
     --out build/signoff/ci_function_hemera &
 function_job=$!
-step floorplan_hemera make place check-floorplan LEVEL=hemera THREADS=8
+step floorplan_hemera make scan check-floorplan LEVEL=hemera STAGE=scan THREADS=8 ABSTRACT_SOURCE=place
 tally floorplan_hemera $?
 wait "$function_job"
 tally function_hemera $?
 
+# Hold every control output known after reset, in a four-state simulation
+step four_state make four-state
+tally four_state $?
+
 # Hold each level's constraints to the limits before routing
-step early_hemera_slice signoff run signoff/hemera_slice.toml --early build/hemera_slice/place/place.odb \
+step early_hemera_slice signoff run signoff/hemera_slice.toml --early build/hemera_slice/scan/scan.odb \
     --out build/signoff/ci_early_hemera_slice
 tally early_hemera_slice $?
-step early_hemera signoff run signoff/hemera.toml --early build/hemera/place/place.odb \
+step early_hemera signoff run signoff/hemera.toml --early build/hemera/scan/scan.odb \
     --out build/signoff/ci_early_hemera
 tally early_hemera $?
 

@@ -2,6 +2,7 @@
 
 set route_min_layer Metal2
 set route_max_layer Metal5
+set route_clock_layers Metal2-Metal5
 
 # Share of each layer's tracks held back from the global router
 set route_layer_adjustments {
@@ -17,3 +18,11 @@ set route_hold_margin 0.03
 
 # Worst setup slack at the slow corner on the global routes that detailed routing starts from, in ns
 set route_detail_min_slack -0.1
+
+# Antenna repair on the global routes
+set route_antenna_margin 30
+set route_antenna_iterations 5
+
+# Margins that the routed database is repaired to, in ns
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05

@@ -1,0 +1,116 @@
+# Timing and antenna repair on the routed database
+
+source flow/common.tcl
+source flow/settings/$level/route.tcl
+read_stage droute
+set block [ord::get_db_block]
+
+# Let legalization move cells further where a level asks for it
+set legalize_options [expr {[info exists route_max_displacement] ? [list -max_displacement $route_max_displacement] : {}}]
+read_timing_views
+set_dont_use $kit_dont_use
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_layers
+
+# Extract the routed wires and time them at both corners
+proc extract {name} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $::kit_platform/IHP_rcx_patterns.rules
+    write_spef $::stage_dir/$name.spef
+    foreach corner $::kit_corners {
+        read_spef -corner $corner $::stage_dir/$name.spef
+    }
+}
+extract before
+report_timing_summary $stage_dir/timing_before.rpt
+set setup [sta::time_sta_ui [sta::worst_slack_scene [lindex $kit_corners 0] max]]
+set hold [sta::time_sta_ui [tcl::mathfunc::min {*}[lmap corner $kit_corners {sta::worst_slack_scene $corner min}]]]
+set antenna_nets [check_antennas]
+puts [format "eco: before repair, setup %.3f ns, hold %.3f ns, %d antenna nets" $setup $hold $antenna_nets]
+
+# Pins and places of the cells on each signal net
+proc net_signatures {} {
+    set signatures {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            lappend pins [list [$inst getName] [[$term getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+# Take the wires off every net whose pins changed or moved, and off every net on a macro pin
+# The detailed router cannot join new global routes to the old wires of such a net, and it reads the old wires into
+# macro pins as diagonal (DRT-1010).
+proc clear_changed_wires {before} {
+    set cleared 0
+    set macro_nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            foreach term [$inst getITerms] {
+                if {[$term getNet] ne "NULL"} {
+                    dict set macro_nets [[$term getNet] getName] 1
+                }
+            }
+        }
+    }
+    dict for {name pins} [net_signatures] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins || [dict exists $macro_nets $name]} {
+            set wire [[[ord::get_db_block] findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+    }
+    return $cleared
+}
+
+# Repair what is left, then route the changed nets again
+# Only nets whose pins changed are routed again, and the router's first passes then run on the whole block.
+if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $antenna_nets > 0} {
+    set before [net_signatures]
+    global_route -start_incremental
+    if {$hold < $eco_hold_margin} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    }
+    if {$setup < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup,swap
+    }
+    detailed_placement {*}$legalize_options
+    check_placement -verbose
+    puts "eco: wires taken off [clear_changed_wires $before] changed nets"
+    global_route -end_incremental
+    if {$antenna_nets > 0} {
+        set before [net_signatures]
+        repair_antennas -ratio_margin $route_antenna_margin -iterations 1
+        check_placement -verbose
+        puts "eco: wires taken off [clear_changed_wires $before] nets that antenna repair changed"
+    }
+    utl::teeStringBegin
+    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+    set messages [utl::teeStringEnd]
+    set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
+    if {$violations eq {}} {
+        fail "no violation count in the detailed router's output"
+    }
+    puts "eco: $violations routing violations"
+    extract after
+    report_timing_summary $stage_dir/timing.rpt
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [lindex $kit_corners 0] max]]
+    set hold [sta::time_sta_ui [tcl::mathfunc::min {*}[lmap corner $kit_corners {sta::worst_slack_scene $corner min}]]]
+    set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
+    puts [format "eco: after repair, setup %.3f ns, hold %.3f ns, %d antenna nets" $setup $hold $antenna_nets]
+} else {
+    file copy -force $stage_dir/timing_before.rpt $stage_dir/timing.rpt
+    puts "eco: nothing to repair"
+}
+
+write_stage eco

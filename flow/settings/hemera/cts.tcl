@@ -1,0 +1,38 @@
+# Top level clock tree
+
+# Tree buffers and clustering
+# The top's tree spans the whole die, so its wires go on Metal4 and above and its buffers stand further apart.
+# The cells' fanout limit of 8 binds the tree too, so no leaf cluster may be larger.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 250
+set cts_max_fanout 8
+
+# Clock gates that are lifted to an earlier tap
+set cts_clock_gate sg13g2_slgcp_1
+set cts_gate_lift_steps 6
+
+# Layer that the clock wires are estimated on, and the routed clock layers
+set cts_clock_wire_layer Metal5
+
+# SRAM clock branches
+set cts_sram_clock_lead 0.5
+set cts_sram_buffer sg13g2_buf_4
+set cts_sram_tap_share 0.25
+set cts_sram_lead_tolerance 0.05
+set cts_sram_tries 8
+
+# Hardened blocks' clock pins, each on the earliest tap within the radius (um)
+set cts_block_buffer sg13g2_buf_8
+set cts_block_tap_radius 400
+
+# Legalization range, in um
+# Hold repair puts a delay cell at each driven SRAM input, and the 60 um channels between the bank pairs cannot hold
+# them all within the default range (DPL-0036).
+set cts_max_displacement {800 600}
+
+# Margins of timing repair after the tree, in ns
+set cts_setup_margin 0.05
+set cts_hold_margin 0.03

@@ -1,0 +1,32 @@
+# Top level global routing
+
+set route_min_layer Metal2
+set route_max_layer TopMetal1
+set route_clock_layers Metal4-TopMetal1
+
+# Share of each layer's tracks held back from the global router
+set route_layer_adjustments {
+    Metal2 0.65
+    Metal3 0.5
+    Metal4 0.15
+    Metal5 0.15
+    TopMetal1 0.15
+}
+
+# Legalization range after repair, in um
+set route_max_displacement {800 600}
+
+# Margins of timing repair on the routes, in ns
+set route_setup_margin 0.0
+set route_hold_margin 0.03
+
+# Worst setup slack at the slow corner on the global routes that detailed routing starts from, in ns
+set route_detail_min_slack -0.1
+
+# Antenna repair on the global routes
+set route_antenna_margin 30
+set route_antenna_iterations 5
+
+# Margins that the routed database is repaired to, in ns
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
