@@ -29,55 +29,11 @@ set hold [sta::time_sta_ui [tcl::mathfunc::min {*}[lmap corner $kit_corners {sta
 set antenna_nets [check_antennas]
 puts [format "eco: before repair, setup %.3f ns, hold %.3f ns, %d antenna nets" $setup $hold $antenna_nets]
 
-# Pins and places of the cells on each signal net
-proc net_signatures {} {
-    set signatures {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set pins {}
-        foreach term [$net getITerms] {
-            set inst [$term getInst]
-            lappend pins [list [$inst getName] [[$term getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]]
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
-
-# Take the wires off every net whose pins changed or moved, and off every net on a macro pin
-# The detailed router cannot join new global routes to the old wires of such a net, and it reads the old wires into
-# macro pins as diagonal (DRT-1010).
-proc clear_changed_wires {before} {
-    set cleared 0
-    set macro_nets {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            foreach term [$inst getITerms] {
-                if {[$term getNet] ne "NULL"} {
-                    dict set macro_nets [[$term getNet] getName] 1
-                }
-            }
-        }
-    }
-    dict for {name pins} [net_signatures] {
-        if {![dict exists $before $name] || [dict get $before $name] ne $pins || [dict exists $macro_nets $name]} {
-            set wire [[[ord::get_db_block] findNet $name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr cleared
-            }
-        }
-    }
-    return $cleared
-}
-
-# Repair what is left, then route the changed nets again
-# Only nets whose pins changed are routed again, and the router's first passes then run on the whole block.
+# Repair what is left, then route the block again
+# A partial route on the routed database failed twice: the detailed router reads the old wires into macro pins and
+# ports as diagonal (DRT-1010), and with those nets cleared it left 160,000 violations. The repaired netlist is
+# therefore routed afresh, globally and in detail, as the routing stages do.
 if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $antenna_nets > 0} {
-    set before [net_signatures]
-    global_route -start_incremental
     if {$hold < $eco_hold_margin} {
         repair_timing -hold -hold_margin $eco_hold_margin
     }
@@ -86,14 +42,17 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $antenna_nets > 0}
     }
     detailed_placement {*}$legalize_options
     check_placement -verbose
-    puts "eco: wires taken off [clear_changed_wires $before] changed nets"
-    global_route -end_incremental
-    if {$antenna_nets > 0} {
-        set before [net_signatures]
-        repair_antennas -ratio_margin $route_antenna_margin -iterations 1
-        check_placement -verbose
-        puts "eco: wires taken off [clear_changed_wires $before] nets that antenna repair changed"
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
+    foreach {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -congestion_report_file $stage_dir/congestion.rpt
+    repair_antennas -ratio_margin $route_antenna_margin -iterations $route_antenna_iterations
+    check_placement -verbose
     utl::teeStringBegin
     detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
     set messages [utl::teeStringEnd]
