@@ -150,11 +150,16 @@ Second review
        alone.
      - bench ``load`` and ``ring_reset``
 
-Open after the first layout
----------------------------
+Changes after the first layout
+------------------------------
 
 The slice's first clock tree met the read-add-write loop only with a 1.0 ns
-SRAM clock lead, twice the plan's, and reached the slice's flops 2.4 ns after
-its clock pin, against the plan's 1.5 ns. Both change the clock plan that R11
-and the slice's port budgets rest on, and the plan has not been reviewed again
-with them.
+SRAM clock lead, which breaks the 0.8 ns skew limit once the SRAM pins are
+counted. The accumulator now registers its raw sums and saturates them on the
+way into the bank, so the loop closes at the plan's 0.5 ns lead (see the run
+record on the loop and the slice's first pass to GDS). The slice's flops are
+clocked 1.9 to 2.3 ns after its pin, against the plan's 1.5 ns, and the top
+hangs each slice's clock pin on an early tap of its own tree instead of
+balancing it with the top's registers. These changes were worked through
+against R11 and the slice's port budgets only in the flat timing and clock
+reports, and the plan has not been reviewed again with them.

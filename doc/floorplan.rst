@@ -92,11 +92,19 @@ the slow corner are at most 2.0 ns to the top's port registers, about 1.0 ns
 to each slice pin and about 1.5 ns more inside the slice, and at most 5.1 ns
 to any flop or SRAM clock pin. SRAM clock pins lead the registers around
 them by 0.5 ns, which the accumulator's one-cycle loop needs. Placement
-carries that lead as an ideal latency on the SRAM clock pins. The slice's
-built tree needed a lead of 1.0 ns and clocks the slice's flops 2.4 ns after
-its pin, so both figures depart from this plan and are open (see the run
-record on the slice's clock tree and routing). The top's tree is not built
-yet.
+carries that lead as an ideal latency on the SRAM clock pins.
+
+The clock stage builds these targets from the stock tree in four steps. Each
+root buffer is moved beside its clock pin. Each clock gate is lifted to the
+tap on its own path from the root that brings its registers closest to the
+ungated ones. Each SRAM is hung on a buffer of its own, fed from a tap that
+its registers share, at the lead. At the top, each slice's clock pin is left
+out of the tree and hung on the earliest tap within 400 um of it, because the
+tree builder otherwise balanced the slice pins with the top's registers and
+delayed those by a chain of 356 delay buffers to match the slice's inner
+latency. The top's clock wires are estimated and routed on Metal4 and above
+with buffers 250 um apart. The figures that these steps reached are in the run
+records and the flat clock report.
 
 Port budgets of the slice
 -------------------------

@@ -29,8 +29,19 @@ if {$violations eq {}} {
 }
 puts "droute: $violations violations"
 
-# Count the nets that break antenna rules
+# Repair antennas on the detailed routes and route again, in this session
+# The router keeps its state between the rounds here, whereas a later session reads the old wires into macro pins
+# and ports as diagonal (DRT-1010).
 set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
 puts "droute: $antenna_nets nets with antenna violations"
+for {set round 1} {$antenna_nets > 0 && $round <= $route_antenna_rounds} {incr round} {
+    repair_antennas -ratio_margin $route_antenna_margin -iterations 1
+    utl::teeStringBegin
+    detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
+    set messages [utl::teeStringEnd]
+    set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
+    set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
+    puts "droute: antenna round $round, $violations violations, $antenna_nets nets with antenna violations"
+}
 
 write_stage droute

@@ -60,11 +60,14 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 global_route -congestion_report_file $stage_dir/congestion.rpt -allow_congestion -verbose
 
-# Repair setup and hold on the routed parasitics, and route the changed nets again
-# Setup is repaired by sizing first, as in the stages before, and then with every move for what is left.
+# Repair slew, capacitance, setup and hold on the routed parasitics, and route the changed nets again
+# Nets that detour round the slices, such as the core reset into the echo strip, outgrow their placed drivers, so
+# slew and capacitance are repaired first. Setup is repaired by sizing first, as in the stages before, and then with
+# every move for what is left.
 estimate_parasitics -global_routing
 report_timing_summary $stage_dir/timing_before_repair.rpt
 global_route -start_incremental
+repair_design -cap_margin $route_cap_margin -slew_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin -sequence sizeup,swap
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin

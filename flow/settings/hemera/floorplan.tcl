@@ -1,7 +1,9 @@
 # Top level floorplan
 
 set floorplan_halo 20.0
-set floorplan_bank_channel 60.0
+# The bank pairs face a 150 um channel, not the plan's 60 um. Every bank pin, the motion pins and the SRAM input
+# delay cells use it, and at 60 um the top's first global route overflowed by 453 there and legalization failed.
+set floorplan_bank_channel 150.0
 set floorplan_pin_layers {Metal3 Metal2}
 
 # Pins by interface and edge

@@ -5,16 +5,22 @@ set route_max_layer TopMetal1
 set route_clock_layers Metal4-TopMetal1
 
 # Share of each layer's tracks held back from the global router
+# The first global route of the top overflowed by 453, 430 of it on Metal5, in the 60 um channels between the bank
+# pairs, where every bank pin leaves eastwards. Metal3 and Metal5 are held back less than in the slice to give the
+# channels their tracks.
 set route_layer_adjustments {
     Metal2 0.65
-    Metal3 0.5
+    Metal3 0.3
     Metal4 0.15
-    Metal5 0.15
+    Metal5 0.0
     TopMetal1 0.15
 }
 
 # Legalization range after repair, in um
 set route_max_displacement {800 600}
+
+# Margins of slew and capacitance repair on the routes, in percent
+set route_cap_margin 15
 
 # Margins of timing repair on the routes, in ns
 set route_setup_margin 0.0
@@ -26,7 +32,12 @@ set route_detail_min_slack -0.1
 # Antenna repair on the global routes
 set route_antenna_margin 30
 set route_antenna_iterations 5
+set route_antenna_rounds 2
 
 # Margins that the routed database is repaired to, in ns
+# Each repair routes the top again for about half an hour, so it starts only on a real miss.
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+set eco_cap_margin 15
+set eco_setup_trigger 0.0
+set eco_hold_trigger 0.0

@@ -12,6 +12,9 @@ set route_layer_adjustments {
     Metal5 0.15
 }
 
+# Margins of slew and capacitance repair on the routes, in percent
+set route_cap_margin 15
+
 # Margins of timing repair on the routes, in ns
 set route_setup_margin 0.0
 set route_hold_margin 0.03
@@ -22,7 +25,9 @@ set route_detail_min_slack -0.1
 # Antenna repair on the global routes
 set route_antenna_margin 30
 set route_antenna_iterations 5
+set route_antenna_rounds 2
 
 # Margins that the routed database is repaired to, in ns
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+set eco_cap_margin 15
