@@ -2,11 +2,12 @@ HEMERA-RTS runs
 ===============
 
 Each row is one run of the flow that decided something. Timing is at the slow
-corner with placement parasitics and ideal clocks, since no clock tree is
-built yet. Hold is the worst hold slack before any hold repair, and it only
-shows how much the tree and the repair will have to do. Overflow and DRC
-counts need a routed database and are not there yet. Area is the placed
-standard-cell area without the SRAMs and the slices.
+corner. Up to placement it is taken with placement parasitics and ideal
+clocks, after the tree with estimated parasitics, at global route with the
+global routes, and after detailed routing on the database extracted with the
+flow's nominal RC rules, unless the row names sign-off. Hold is the worst
+hold slack of both corners at that point. Area is the standard-cell area
+without the SRAMs and the slices.
 
 .. list-table::
    :header-rows: 1
@@ -93,11 +94,102 @@ standard-cell area without the SRAMs and the slices.
      - 0
      - 0 router violations
      - 364,346
+   * - raw sums registered, 0.5 ns lead
+     - slice
+     - placement
+     - +0.207
+     - 0
+     - -0.912
+     - not routed
+     - not routed
+     - not recorded
+   * - gates lifted, roots at the pins
+     - slice
+     - clock tree
+     - +0.062
+     - 0
+     - +0.028
+     - not routed
+     - not routed
+     - 363,972
+   * - first pass to GDS
+     - slice
+     - GDS, ECO rerouted
+     - +0.310 (-0.024 at global route)
+     - 0
+     - +0.036
+     - 0
+     - 0 router violations, 3 antenna nets; sign-off DRC 8,207+ minimum-area markers
+     - 365,217
+   * - ECO with patches kept, ports buffered
+     - slice
+     - GDS, ECO rerouted
+     - +0.310
+     - 0
+     - +0.035
+     - 0
+     - 0 router violations, 0 antenna nets
+     - see sign-off record
+   * - stock tree, slices balanced as sinks
+     - top
+     - clock tree
+     - registers at 4.1 ns mean, 356 delay buffers
+     -
+     -
+     - not routed
+     - not routed
+     - not recorded
+   * - own trunk rules, 60 um bank channels
+     - top
+     - global route
+     - -2.18 before repair
+     -
+     - -1.44
+     - 453
+     - legalization failed (DPL-0036)
+     - not recorded
+   * - 150 um bank channels
+     - top
+     - global route
+     - -0.117
+     - -0.287
+     - -0.434 (two endpoints)
+     - 0
+     - not routed yet
+     - not recorded
+   * - first pass to GDS
+     - top
+     - GDS, ECO rerouted
+     - -0.675 (-0.830 before the ECO)
+     - -6.16
+     - -0.158
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 402,358
+   * - first full sign-off
+     - slice
+     - sign-off
+     - +0.399
+     - 0
+     - +0.044
+     - 0
+     - DRC and LVS clean
+     - 365,743
+   * - first full sign-off
+     - top
+     - sign-off
+     - -0.441
+     - see the record
+     - -0.116
+     - 0
+     - LVS clean, DRC see the record
+     - 402,358
 
 The area of the first two placements is the synthesis estimate of the cells
-as the floorplan holds them; the last slice row is read from its placed
-database. The records behind these rows are the pages on the choice of taps
-per cycle, on placed timing and on the slice's clock tree and routing in this
+as the floorplan holds them. The records behind these rows are the pages on
+the choice of taps per cycle, on placed timing, on the slice's first clock
+tree and routing, on the read-add loop and the slice's first pass to GDS, and
+on the top's tree and routing, and on the first full sign-off in this
 folder.
 
 The bench runs of the same period:

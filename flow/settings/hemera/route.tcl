@@ -27,7 +27,8 @@ set route_setup_margin 0.0
 set route_hold_margin 0.03
 
 # Worst setup slack at the slow corner on the global routes that detailed routing starts from, in ns
-set route_detail_min_slack -0.1
+# The slice's global routes read 0.33 ns worse than its extracted routes, so the top starts from -0.2 ns.
+set route_detail_min_slack -0.2
 
 # Antenna repair on the global routes
 set route_antenna_margin 30

@@ -31,3 +31,8 @@ set route_antenna_rounds 2
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set eco_cap_margin 15
+
+# Macros whose every output gets a buffer in the ECO
+# The tap SRAM's outputs run to the MAC lanes and reached 77 fF against the SRAM's 64 fF at sign-off's slow corner.
+set eco_buffered_macros {u_taps.u_macro}
+set eco_macro_output_buffer sg13g2_buf_4
