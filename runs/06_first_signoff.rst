@@ -54,7 +54,8 @@ Top
 The top ran on the final slice views of the second slice run. It passed
 lock, design, size, placement, structure, equiv, antenna, grid, parasitics,
 corners, constrained, exceptions, sdc, bench, coverage, macros, routing,
-power, gatesim, ir, rtl and lvs, and failed these::
+power, gatesim, ir (0.10% worst drop), rtl, lvs and drc (main and extra
+rules), and failed these::
 
     fail setup/func/slow_1p08V_125C: -0.44091 ns, u_pulse.k[3] to u_pipeline.k_part0_7[28]; 12 of 5546 endpoints
     fail output_setup/func/slow_1p08V_125C: -0.30326 ns, u_echo.echo_data[23] to echo_data[23]; 4 of 54

@@ -182,7 +182,7 @@ without the SRAMs and the slices.
      - see the record
      - -0.116
      - 0
-     - LVS clean, DRC see the record
+     - DRC and LVS clean
      - 402,358
 
 The area of the first two placements is the synthesis estimate of the cells

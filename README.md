@@ -41,13 +41,13 @@ Commit `66dbc4a` holds the flow of both runs, except as those records say.
 | outline | near 1.4:1, channels at most 40 um | 3,270.72 x 2,328.48 um (1.405:1), 30.24 um channels | floorplan check |
 | layers | slice to Metal5 with its grid on TopMetal1, top to TopMetal1 with TopMetal2 power | as built; sign-off `routing` passes at both levels | sign-off |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 0 violations, 47 pairs at exactly 5.000 um | `make tm2-spacing` |
-| static IR drop | 3% a rail, 1.5% a level | slice 0.045%, top TOP_IR | sign-off `ir` |
-| DRC and LVS | clean | slice clean; top LVS clean, DRC TOP_DRC | sign-off `drc`, `lvs` |
+| static IR drop | 3% a rail, 1.5% a level | slice 0.045%, top 0.10% (VDD worst) | sign-off `ir` |
+| DRC and LVS | clean | clean at both levels (main and extra rules at the top) | sign-off `drc`, `lvs` |
 | antennas | kit rule | slice and top pass | sign-off `antenna` |
 | scan chains | every chain shifts | 10 of 10 chains of the flat top, 2 of 2 of the slice | `make scan-shift` |
 | no unknown control output after reset | four-state | met at both levels (RTL) | `make four-state` |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 90% and 90%; top TOP_MUT | sign-off `mutants` |
-| line and branch coverage | 90% | slice 99.8% and 99.5%, top TOP_COV | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 90% and 90%, top 96.7% and 95.0% (CI run of `2d78911`) | sign-off `mutants` |
+| line and branch coverage | 90% | slice 99.8% and 99.5%, top 99.9% and 99.1% | sign-off `coverage` |
 
 The slice's full run failed only `electrical`: six outputs of the tap SRAM
 drive up to 77 fF against its 64 fF limit. The top's run failed the items in
@@ -96,8 +96,8 @@ It runs the lock, design, bench, coverage and mutant checks of both levels,
 the slice's flow through placement and scan with its floorplan and chain
 check and their planted faults, the top's placement, scan and check, the
 four-state reset simulation, and `signoff run --early` on both stitched
-databases. It ends with a line `N passed, N failed`, and took CI_MINUTES minutes
-on a fresh clone of commit `CI_COMMIT`.
+databases. It ends with a line `N passed, N failed`, and took 15 minutes
+on a fresh clone of commit `2d78911`.
 
 The full build and sign-off, hours long and outside CI:
 
