@@ -55,7 +55,7 @@ The top ran on the final slice views of the second slice run. It passed
 lock, design, size, placement, structure, equiv, antenna, grid, parasitics,
 corners, constrained, exceptions, sdc, bench, coverage, macros, routing,
 power, gatesim, ir (0.10% worst drop), rtl, lvs and drc (main and extra
-rules), and failed these::
+rules), and mutants (96.7%, 95.0% in control), and failed these::
 
     fail setup/func/slow_1p08V_125C: -0.44091 ns, u_pulse.k[3] to u_pipeline.k_part0_7[28]; 12 of 5546 endpoints
     fail output_setup/func/slow_1p08V_125C: -0.30326 ns, u_echo.echo_data[23] to echo_data[23]; 4 of 54
@@ -64,6 +64,14 @@ rules), and failed these::
     fail capacitance/func/slow_1p08V_125C: 19 pins over; worst u_pipeline.bank_word_3[19] 433.5 fF (at most 300)
     fail fanout/func/slow_1p08V_125C: clkbuf_0_ring_clk/X 32 (at most 8)
     fail other/u_slice*.scan_out: matches no crossing that an earlier entry has not taken
+
+It also failed ``levels``, because the slice's own run failed
+``electrical``. The verdict was ``SIGNOFF FAIL``: 25 checks passed, and
+crossings, slack, clocks, electrical and levels failed. Sign-off's own clock
+figures for the top were latency 2.68 ns, skew 2.07 ns and clock slew 375 ps.
+Both runs list surviving mutants (three in the slice, one in the top among
+those named in the report); they were not followed up with better tests in
+this pass.
 
 The clock stage estimated the top's registers at a mean of 1.79 ns, but the
 extracted tree reaches them at 1.43 to 3.70 ns. Its estimate takes Metal5's

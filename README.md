@@ -46,7 +46,7 @@ Commit `66dbc4a` holds the flow of both runs, except as those records say.
 | antennas | kit rule | slice and top pass | sign-off `antenna` |
 | scan chains | every chain shifts | 10 of 10 chains of the flat top, 2 of 2 of the slice | `make scan-shift` |
 | no unknown control output after reset | four-state | met at both levels (RTL) | `make four-state` |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 90% and 90%, top 96.7% and 95.0% (CI run of `2d78911`) | sign-off `mutants` |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 90% and 90%, top 96.7% and 95.0% | sign-off `mutants` |
 | line and branch coverage | 90% | slice 99.8% and 99.5%, top 99.9% and 99.1% | sign-off `coverage` |
 
 The slice's full run failed only `electrical`: six outputs of the tap SRAM
