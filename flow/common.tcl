@@ -64,6 +64,20 @@ proc read_constraints {} {
     source $::kit_platform/setRC.tcl
 }
 
+# Run an electrical repair with the held test inputs free
+# The constraints hold test_mode at 0 by case analysis, and buffer_ports and repair_design then leave its net alone,
+# while sign-off checks its slew in every mode: the top's routed test_mode net had 3.245 ns against 2.507 ns at the
+# slow corner (run record Second full sign-off). Only these repairs see the port free; timing repair still sees it
+# held, as sign-off's func mode does.
+set held_test_ports {test_mode}
+proc with_test_ports_free {body} {
+    set ports [get_ports $::held_test_ports]
+    unset_case_analysis $ports
+    set code [catch {uplevel 1 $body} result options]
+    set_case_analysis 0 $ports
+    return -options $options $result
+}
+
 # Write the stage's database
 proc write_stage {stage} {
     write_db $::stage_dir/$stage.odb.partial

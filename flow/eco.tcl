@@ -70,7 +70,7 @@ if {![info exists eco_setup_trigger]} {
 }
 if {$setup < $eco_setup_trigger || $hold < $eco_hold_trigger || $antenna_nets > 0 || $electrical > 0} {
 
-    repair_design -cap_margin $eco_cap_margin -slew_margin $eco_cap_margin
+    with_test_ports_free {repair_design -cap_margin $eco_cap_margin -slew_margin $eco_cap_margin}
     if {$hold < $eco_hold_margin} {
         repair_timing -hold -hold_margin $eco_hold_margin
     }

@@ -29,7 +29,7 @@ puts "place: [llength $sram_clock_pins] SRAM clock pins lead by $place_sram_cloc
 # Buffer the signal ports
 # The ports get their buffers ahead of placement, so that the routed database needs no repair for them.
 if {[info exists place_buffer_ports] && $place_buffer_ports} {
-    buffer_ports -inputs -outputs
+    with_test_ports_free {buffer_ports -inputs -outputs}
 }
 
 # Place globally, timing and routability driven
@@ -74,7 +74,9 @@ if {[info exists place_block_driver_offset]} {
 
 # Repair slew, capacitance and fanout on the placed nets
 estimate_parasitics -placement
-repair_design {*}[expr {[info exists place_cap_margin] ? [list -cap_margin $place_cap_margin] : {}}]
+with_test_ports_free {
+    repair_design {*}[expr {[info exists place_cap_margin] ? [list -cap_margin $place_cap_margin] : {}}]
+}
 global_connect
 
 # Legalize

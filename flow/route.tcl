@@ -133,7 +133,7 @@ estimate_parasitics -global_routing
 report_timing_summary $stage_dir/timing_before_repair.rpt
 global_route -start_incremental
 
-repair_design -cap_margin $route_cap_margin -slew_margin $route_cap_margin
+with_test_ports_free {repair_design -cap_margin $route_cap_margin -slew_margin $route_cap_margin}
 repair_timing -setup -setup_margin $route_setup_margin -sequence sizeup,swap
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin

@@ -289,7 +289,7 @@ foreach {index clock} $scan_chains {
 # Buffer scan_en and the flop outputs that the chains overloaded, then legalize the new buffers
 set cells [llength [$block getInsts]]
 estimate_parasitics -placement
-repair_design
+with_test_ports_free {repair_design}
 global_connect
 set added [expr {[llength [$block getInsts]] - $cells}]
 puts "scan: repair added $added cell(s)"
