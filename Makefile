@@ -177,7 +177,8 @@ build/%/droute/droute.odb: build/%/route/route.odb FORCE
 eco: build/$(LEVEL)/eco/eco.odb
 build/%/eco/eco.odb: build/%/droute/droute.odb FORCE
 	@flow/stage.sh $(@D)/eco.stamp $@ $(@D)/eco.log \
-		build/$*/droute/droute.stamp $(call sdc_files,$*) flow/eco.tcl flow/kit.tcl flow/common.tcl \
+		build/$*/droute/droute.stamp $(call sdc_files,$*) flow/eco.tcl flow/extract.tcl flow/scale_spef.py \
+		flow/kit.tcl flow/common.tcl \
 		flow/settings/$*/route.tcl $(KIT_VIEWS) $(TOOLS) -- \
 		env LEVEL=$* STAGE_DIR=$(@D) $(OPENROAD) flow/eco.tcl
 
@@ -246,15 +247,23 @@ checks-fail:
 		CHECK_PYTHON=$(CHECK_PYTHON) CHECK_OPENROAD="$(CHECK_OPENROAD)" CHECK_DIR=$(CHECK_DIR) scripts/checks_fail.sh
 
 # Full rebuild and sign-off of both levels, hours long and outside CI
-# The slice is built and signed off first, because the top takes its views, its GDS and its sign-off run. Every step
-# runs even when one before it fails, and the target fails at the end if any did.
+# The slice is built first, because the top takes its views and its GDS. The slice's sign-off runs beside the top's
+# flow, on SIGNOFF_JOBS cores, and ends before the top's sign-off, which reads its verdict. Every step runs even when
+# one before it fails, and the target fails at the end if any did. SIGNOFF_ARGS takes --release for a release run.
+SIGNOFF_ARGS ?= --record
+SIGNOFF_JOBS ?= 6
 .PHONY: signoff own-checks
 signoff:
 	status=0; \
 	$(MAKE) gds routed-image LEVEL=hemera_slice || exit 1; \
-	signoff run signoff/hemera_slice.toml || status=1; \
-	$(MAKE) abstract gds routed-image LEVEL=hemera || exit 1; \
-	signoff run signoff/hemera.toml || status=1; \
+	mkdir -p build/signoff; \
+	signoff run signoff/hemera_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >build/signoff/hemera_slice.log 2>&1 & \
+	slice=$$!; \
+	$(MAKE) abstract gds routed-image LEVEL=hemera || status=1; \
+	wait $$slice || status=1; \
+	tail -n 3 build/signoff/hemera_slice.log; \
+	[ $$status -eq 0 ] || exit 1; \
+	signoff run signoff/hemera.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

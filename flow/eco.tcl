@@ -1,41 +1,79 @@
-# Timing and antenna repair on the routed database
+# Timing, electrical and antenna repair on the routed database, routed incrementally
+#
+# The repaired cells are legalized with every other cell locked, only the nets whose pins changed or moved lose their
+# wires, and the global and detailed routers route just those nets. Every other wire, the clock tree's among them,
+# stays as detailed routing left it.
 
 source flow/common.tcl
 source flow/settings/$level/route.tcl
 read_stage droute
 set block [ord::get_db_block]
-
-# Let legalization move cells further where a level asks for it
-set legalize_options [expr {[info exists route_max_displacement] ? [list -max_displacement $route_max_displacement] : {}}]
 read_timing_views
 set_dont_use $kit_dont_use
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_layers
 
-# Extract the routed wires and time them at both corners
-# Extraction drops the routes' patch wires, so no database is written after it.
-proc extract {name} {
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $::kit_platform/IHP_rcx_patterns.rules
-    write_spef $::stage_dir/$name.spef
+# Extract a routed database in a session of its own, and scale the result to each corner
+# Extraction rewrites the database's wires (it drops the routes' patch wires), and this session routes the same
+# database again. An earlier form of this stage extracted here and then routed the changed nets: the detailed router
+# read the rewritten wires as diagonal (DRT-1010). The kit's extraction rules are nominal; sign-off takes the
+# capacitance 12% higher at the slow corner and 12% lower at the fast corner, and so does this stage.
+array set spef_scale {slow 1.12 fast 0.88}
+proc extract {db name} {
+    set ::env(EXTRACT_DB) $db
+    set ::env(EXTRACT_SPEF) $::stage_dir/$name.spef
+    if {[catch {exec openroad -no_init -no_splash -threads [ord::thread_count] -exit flow/extract.tcl \
+            >$::stage_dir/extract_$name.log 2>@1} message]} {
+        fail "extraction of $db failed, see $::stage_dir/extract_$name.log: $message"
+    }
     foreach corner $::kit_corners {
-        read_spef -corner $corner $::stage_dir/$name.spef
+        exec python3 flow/scale_spef.py $::stage_dir/$name.spef $::stage_dir/${name}_$corner.spef \
+            $::spef_scale($corner) >@stdout 2>@1
+        read_spef -corner $corner $::stage_dir/${name}_$corner.spef
+        file delete $::stage_dir/${name}_$corner.spef
     }
 }
-extract before
-report_timing_summary $stage_dir/timing_before.rpt
-set setup [sta::time_sta_ui [sta::worst_slack_scene [lindex $kit_corners 0] max]]
-set hold [sta::time_sta_ui [tcl::mathfunc::min {*}[lmap corner $kit_corners {sta::worst_slack_scene $corner min}]]]
-set antenna_nets [check_antennas]
 
-# Count the pins over their capacitance or slew limit, and the signal ports without a buffer
-# Sign-off's slow corner takes the extracted capacitance 12% higher, so the limits are checked with that margin
-# (set_max_capacitance cannot tighten a Liberty limit, so the extracted parasitics are not scaled, and repair
-# takes the margin instead).
-proc electrical_misses {} {
-    return [expr {[sta::max_capacitance_violation_count] + [sta::max_slew_violation_count]}]
+# Worst setup slack at the slow corner and worst hold slack at any corner, in ns
+proc worst_slacks {} {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene [lindex $::kit_corners 0] max]]
+    set hold [sta::time_sta_ui [tcl::mathfunc::min {*}[lmap corner $::kit_corners {sta::worst_slack_scene $corner min}]]]
+    return [list $setup $hold]
 }
+
+# Pins over their capacitance, slew or fanout limit, by the report, with the held test inputs free as sign-off's
+# electrical check sees them
+# The report is read, since sta::max_fanout_violation_count crashed here (signal 11 in CheckFanouts::check).
+proc electrical_report {checks} {
+    sta::redirect_string_begin
+    with_test_ports_free {report_check_types {*}$checks -violators -max_count 100000}
+    return [sta::redirect_string_end]
+}
+proc electrical_misses {} {
+    set count 0
+    foreach line [split [electrical_report {-max_capacitance -max_slew -max_fanout}] "\n"] {
+        if {[string match *VIOLATED* $line]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Driver pins still over their capacitance limit by the report, as a list of {pin limit capacitance}
+proc capacitance_violators {} {
+    set found {}
+    foreach line [split [electrical_report -max_capacitance] "\n"] {
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit cap slack]} {
+            lappend found [list $pin $limit $cap]
+        } elseif {[string match *VIOLATED* $line]} {
+            fail "unparsed capacitance report line: $line"
+        }
+    }
+    return $found
+}
+
+# Signal ports whose net does not end on a single buffer or delay cell
 proc unbuffered_ports {} {
     set count 0
     foreach bterm [[ord::get_db_block] getBTerms] {
@@ -43,53 +81,148 @@ proc unbuffered_ports {} {
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
             continue
         }
-        set loads [$net getITerms]
+        # Antenna diodes beside the port count neither as loads nor as buffers
+        set loads [lmap term [$net getITerms] {
+            expr {[[[$term getInst] getMaster] getName] eq $::kit_diode ? [continue] : $term}
+        }]
         if {[llength $loads] != 1} {
             incr count
             continue
         }
         set master [[[lindex $loads 0] getInst] getMaster]
-        if {![string match *buf* [$master getName]]} {
+        if {![regexp {buf|dlygate} [$master getName]]} {
             incr count
         }
     }
     return $count
 }
-set ports [unbuffered_ports]
-set electrical [electrical_misses]
-puts [format "eco: before repair, setup %.3f ns, hold %.3f ns, %d antenna nets, %d ports without a buffer, %d pins over a capacitance or slew limit" \
-    $setup $hold $antenna_nets $ports $electrical]
 
-# Repair what is left, then route the block again
-# A partial route on the routed database failed twice: the detailed router reads the old wires into macro pins and
-# ports as diagonal (DRT-1010), and with those nets cleared it left 160,000 violations. The repaired netlist is
-# therefore routed afresh, globally and in detail, as the routing stages do.
-if {![info exists eco_setup_trigger]} {
-    set eco_setup_trigger $eco_setup_margin
-    set eco_hold_trigger $eco_hold_margin
+# Record each cell's place and master, and each net's pins
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    return $states
 }
-if {$setup < $eco_setup_trigger || $hold < $eco_hold_trigger || $antenna_nets > 0 || $electrical > 0} {
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        dict set pins [$net getName] \
+            [lsort [lmap term [$net getITerms] {list [[$term getInst] getName] [[$term getMTerm] getName]}]]
+    }
+    return $pins
+}
 
+# One round of repair on the extracted parasitics, with legalization and routing of the changed nets
+# Repair's own buffering estimates the new wires without their detours, and a net that the router took round a
+# macro can stay over its limit. Such a driver gets one buffer halfway to its loads' centre.
+set eco_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+proc repair_round {round setup hold} {
+    global block kit_buffer stage_dir eco_cap_margin eco_hold_margin eco_setup_margin eco_dont_use
+    global route_antenna_rounds route_antenna_margin
+    set cells_before [cell_states]
+    set nets_before [net_pins]
+
+    # Repair here has no wire estimate for the nets that it makes (EST-0027), so it took the smallest buffers for
+    # long nets: one sg13g2_buf_1 that it put on scan_en drove 302 fF with 1.9 ns of slew. It gets none of them.
+    global_route -start_incremental
+    set_dont_use $eco_dont_use
     with_test_ports_free {repair_design -cap_margin $eco_cap_margin -slew_margin $eco_cap_margin}
+    set split 0
+    foreach violator [capacitance_violators] {
+        lassign $violator pin_name limit cap
+        if {[catch {get_pins $pin_name} pin] || [llength $pin] != 1} {
+            puts "eco: $pin_name over its capacitance limit is not a cell pin, left to the report"
+            continue
+        }
+        set net [get_nets -of_objects $pin]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        if {[llength $loads] == 0} {
+            continue
+        }
+        set x 0
+        set y 0
+        foreach load $loads {
+            lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
+            set x [expr {$x + $load_x}]
+            set y [expr {$y + $load_y}]
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found driver_x driver_y
+        set x [ord::dbu_to_microns [expr {($driver_x + $x / [llength $loads]) / 2}]]
+        set y [ord::dbu_to_microns [expr {($driver_y + $y / [llength $loads]) / 2}]]
+        incr split
+        insert_buffer -buffer_cell $kit_buffer -load_pins $loads -location [list $x $y] \
+            -buffer_name eco_split_${round}_$split -net_name eco_split_net_${round}_$split
+        puts [format "eco: %s at %.0f fF against %.0f fF, buffer eco_split_%d_%d at (%.1f, %.1f)" \
+            $pin_name [expr {$cap * 1000}] [expr {$limit * 1000}] $round $split $x $y]
+    }
     if {$hold < $eco_hold_margin} {
         repair_timing -hold -hold_margin $eco_hold_margin
     }
     if {$setup < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup,swap
     }
-    detailed_placement {*}$legalize_options
-    check_placement -verbose
-    foreach net [$block getNets] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+
+    # Legalize the new and resized cells with every other cell locked
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+                && [lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-    foreach {layer adjustment} $route_layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-    global_route -congestion_report_file $stage_dir/congestion.rpt
-    repair_antennas -ratio_margin $route_antenna_margin -iterations $route_antenna_iterations
     check_placement -verbose
+
+    # Clear the wires of every net with a new, moved or resized pin, or with other pins than before
+    set cells_after [cell_states]
+    set dirty [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set dirty [$net getName] 1
+            }
+        }
+    }
+    dict for {name pins} [net_pins] {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+            dict set dirty $name 1
+        }
+    }
+    set cleared 0
+    set clock_nets 0
+    foreach name [dict keys $dirty] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+            incr clock_nets
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco: round $round, [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added,\
+        $split nets split, [dict size $dirty] nets changed ($clock_nets clock nets), $cleared wires cleared"
+
+    # Route the changed nets, globally and then in detail, and repair antennas on them
+    global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
     utl::teeStringBegin
     detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
     set messages [utl::teeStringEnd]
@@ -98,28 +231,55 @@ if {$setup < $eco_setup_trigger || $hold < $eco_hold_trigger || $antenna_nets > 
         fail "no violation count in the detailed router's output"
     }
     set antenna_nets [check_antennas]
-    for {set round 1} {$antenna_nets > 0 && $round <= $route_antenna_rounds} {incr round} {
+    for {set antenna_round 1} {$antenna_nets > 0 && $antenna_round <= $route_antenna_rounds} {incr antenna_round} {
         repair_antennas -ratio_margin $route_antenna_margin -iterations 1
         utl::teeStringBegin
         detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
         set messages [utl::teeStringEnd]
         set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $messages] end]
         set antenna_nets [check_antennas]
-        puts "eco: antenna round $round, $violations violations, $antenna_nets nets with antenna violations"
+        puts "eco: antenna round $antenna_round, $violations violations, $antenna_nets nets with antenna violations"
     }
-    puts "eco: $violations routing violations"
+    puts "eco: round $round, $violations routing violations"
+    if {$violations > 0} {
+        fail "the routed repair of round $round has $violations routing violations"
+    }
+}
 
-    # Write the database before extraction, which drops the routes' patch wires
-    write_stage eco
-    extract after
-    report_timing_summary $stage_dir/timing.rpt
-    set setup [sta::time_sta_ui [sta::worst_slack_scene [lindex $kit_corners 0] max]]
-    set hold [sta::time_sta_ui [tcl::mathfunc::min {*}[lmap corner $kit_corners {sta::worst_slack_scene $corner min}]]]
+# Measure, and repair in rounds while anything misses
+if {![info exists eco_setup_trigger]} {
+    set eco_setup_trigger $eco_setup_margin
+    set eco_hold_trigger $eco_hold_margin
+}
+# Rounds of repair, each routed and extracted again, while anything misses
+# Repair on the routed top of the second full sign-off left two fanout misses and one capacitance miss of its own new
+# buffers after its first round.
+if {![info exists eco_rounds]} {
+    set eco_rounds 2
+}
+extract build/$level/droute/droute.odb before
+report_timing_summary $stage_dir/timing_before.rpt
+set round 0
+while 1 {
+    lassign [worst_slacks] setup hold
     set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
-    puts [format "eco: after repair, setup %.3f ns, hold %.3f ns, %d antenna nets, %d ports without a buffer, %d pins over a capacitance or slew limit" \
-        $setup $hold $antenna_nets [unbuffered_ports] [electrical_misses]]
-} else {
-    file copy -force $stage_dir/timing_before.rpt $stage_dir/timing.rpt
+    set electrical [electrical_misses]
+    puts [format "eco: after round %d, setup %.3f ns, hold %.3f ns, %d antenna nets, %d ports without a buffer, %d pins over a capacitance, slew or fanout limit" \
+        $round $setup $hold $antenna_nets [unbuffered_ports] $electrical]
+    if {!($setup < $eco_setup_trigger || $hold < $eco_hold_trigger || $antenna_nets > 0 || $electrical > 0)} {
+        break
+    }
+    if {$round == $eco_rounds} {
+        puts "eco: misses left after $round rounds, for sign-off to report"
+        break
+    }
+    incr round
+    repair_round $round $setup $hold
+    write_stage eco
+    extract $stage_dir/eco.odb round$round
+}
+if {$round == 0} {
     file copy -force build/$level/droute/droute.odb $stage_dir/eco.odb
     puts "eco: nothing to repair"
 }
+report_timing_summary $stage_dir/timing.rpt
