@@ -248,24 +248,38 @@ checks-fail:
 
 # Full rebuild and sign-off of both levels, hours long and outside CI
 # The slice is built first, because the top takes its views and its GDS. The slice's sign-off runs beside the top's
-# flow, on SIGNOFF_JOBS cores, and ends before the top's sign-off, which reads its verdict. Every step runs even when
-# one before it fails, and the target fails at the end if any did. SIGNOFF_ARGS takes --release for a release run.
-SIGNOFF_ARGS ?= --record
+# flow, on SIGNOFF_JOBS cores, and ends before the top's sign-off, which reads its verdict. Both runs write their
+# figures to runs/signoff.csv. Every step after the builds runs even when one before it fails, and the target fails
+# at the end if any did.
 SIGNOFF_JOBS ?= 6
-.PHONY: signoff own-checks
+.PHONY: signoff release own-checks
 signoff:
 	status=0; \
 	$(MAKE) gds routed-image LEVEL=hemera_slice || exit 1; \
 	mkdir -p build/signoff; \
-	signoff run signoff/hemera_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) >build/signoff/hemera_slice.log 2>&1 & \
+	signoff run signoff/hemera_slice.toml -j $(SIGNOFF_JOBS) --record >build/signoff/hemera_slice.log 2>&1 & \
 	slice=$$!; \
-	$(MAKE) abstract gds routed-image LEVEL=hemera || status=1; \
+	$(MAKE) abstract gds routed-image LEVEL=hemera || built=1; \
 	wait $$slice || status=1; \
 	tail -n 3 build/signoff/hemera_slice.log; \
-	[ $$status -eq 0 ] || exit 1; \
-	signoff run signoff/hemera.toml $(SIGNOFF_ARGS) || status=1; \
+	[ -z "$$built" ] || exit 1; \
+	signoff run signoff/hemera.toml --record || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
+	exit $$status
+
+# Release runs: sign-off's release bars at both levels, after the recorded runs of make signoff
+# A release run compares its figures with runs/signoff.csv and may not write them, so it follows the recorded runs.
+# Its reports go to build/release/, and the recorded runs' folders, which the top's run and the hand-off read, stay.
+release: signoff
+	status=0; \
+	mkdir -p build/release; \
+	signoff run signoff/hemera_slice.toml -j $(SIGNOFF_JOBS) --release --out build/release/hemera_slice \
+		>build/release/hemera_slice.log 2>&1 & \
+	slice=$$!; \
+	signoff run signoff/hemera.toml --release --out build/release/hemera || status=1; \
+	wait $$slice || status=1; \
+	tail -n 3 build/release/hemera_slice.log; \
 	exit $$status
 
 # Own checks on the final databases and on sign-off's extracted views
