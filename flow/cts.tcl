@@ -99,6 +99,7 @@ proc lay_trunk {net label points step master} {
 # then grows a tree below each root only.
 set trunk_nets {}
 set clock_groups {}
+set sink_roots {}
 set tree_nets {}
 if {[info exists cts_trunk_buffer]} {
     set slice_boxes {}
@@ -127,15 +128,49 @@ if {[info exists cts_trunk_buffer]} {
     [$root findITerm A] connect $pin_net
     set split_y [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
 
-    # Group the sinks west of the slices by half of the die, and those east of them
-    proc sink_group {term} {
-        lassign [term_center $term] x y
+    # The bank column: the west macros that span at least half of the widest one, with the rows between them
+    # One group of the released top spanned the rows south and north of bank 2. Its tree joined them by a net that the
+    # router took 1,400 um round the bank on Metal2 and Metal3, with 325 ps of slew at the typical corner on its far
+    # pins (run record Release run). Each row of the column is now a group of its own.
+    set west_macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $synth_blackboxes} {
+            set box [$inst getBBox]
+            if {[$box xMax] < $west_edge} {
+                lappend west_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set widest [tcl::mathfunc::max 0 {*}[lmap box $west_macros {expr {[lindex $box 2] - [lindex $box 0]}}]]
+    set bank_boxes [lmap box $west_macros {expr {[lindex $box 2] - [lindex $box 0] >= $widest / 2 ? $box : [continue]}}]
+    set bank_east [tcl::mathfunc::max 0 {*}[lmap box $bank_boxes {lindex $box 2}]]
+    puts "cts: [llength $bank_boxes] macros in the bank column, its rows grouped apart"
+
+    # Group a point west of the slices by its row of the bank column, or, east of the column, by half of the die;
+    # and a point east of the slices on its own
+    proc point_group {x y} {
         if {$x < $::west_edge} {
+            if {$x < $::bank_east} {
+                set row 0
+                foreach box $::bank_boxes {
+                    if {[lindex $box 3] <= $y} {
+                        incr row
+                    }
+                }
+                return row$row
+            }
             return [expr {$y < $::split_y ? "south" : "north"}]
         } elseif {$x > $::east_edge} {
             return east
         }
-        fail "clock sink [[$term getInst] getName] lies between the slices' edges"
+        return {}
+    }
+    proc sink_group {term} {
+        set group [point_group {*}[term_center $term]]
+        if {$group eq {}} {
+            fail "clock sink [[$term getInst] getName] lies between the slices' edges"
+        }
+        return $group
     }
 
     # Give each group a root buffer on the sink nearest its middle, and a trunk to it
@@ -166,8 +201,11 @@ if {[info exists cts_trunk_buffer]} {
                 }
             }
             lassign $nearest -> root_x root_y
-            if {$label ne "core"} {
+            if {$label ne "core" && [point_group {*}$origin] eq $group} {
                 set path [list $origin [list $root_x $root_y]]
+            } elseif {$label ne "core" && $group ne "east"} {
+                set path [list $origin [list $::spine_x [lindex $origin 1]] [list $::spine_x $root_y] \
+                    [list $root_x $root_y]]
             } elseif {$group ne "east"} {
                 set path [list $origin [list $::spine_x $root_y] [list $root_x $root_y]]
             } else {
@@ -190,6 +228,7 @@ if {[info exists cts_trunk_buffer]} {
             foreach term $members {
                 $term disconnect
                 $term connect $group_net
+                dict set ::sink_roots [[$term getInst] getName] $group_root
             }
             dict set roots $group $group_root
             lappend ::tree_nets [$group_net getName]
@@ -315,19 +354,15 @@ proc gated_clock_pins {gate} {
 }
 
 # Registers of each group of the planned tree by its root, the clock gates' apart
+# Each register is in the group that it was planted in, whatever legalization did to its place since
 proc planned_groups {} {
-    set owners {}
-    foreach gate [instances_of $::cts_clock_gate] {
-        foreach pin [gated_clock_pins $gate] {
-            dict set owners [get_full_name $pin] [$gate getName]
-        }
-    }
     set members {}
     foreach pin [register_clock_pins clk] {
-        set name [get_full_name $pin]
-        set owner [expr {[dict exists $owners $name] ? [dict get $owners $name] : "core"}]
-        set group [sink_group [sta::sta_to_db_pin $pin]]
-        dict lappend members [dict get $::clock_groups $owner $group] $pin
+        set name [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]
+        if {![dict exists $::sink_roots $name]} {
+            fail "register $name was in no planned group of the clk tree"
+        }
+        dict lappend members [dict get $::sink_roots $name] $pin
     }
     return $members
 }
