@@ -10,12 +10,11 @@ its south edge, connect the load and motion ports on the west edge, the echo
 port on the east edge and the control ring and test ports on the south edge,
 and connect its supply on TopMetal2.
 
-The figures on this page come from the run record Second full sign-off and
-from the hand-off views of the databases signed off there, which
-``make handoff`` writes. They are the current figures, not those of the
-release run, which has not been made yet. Replace them from that run's
-record and hand-off when it is made. The design is not signed off, and the
-open items at the end of this page say where it misses.
+The figures on this page come from the run record Release run, on the
+databases built by commit ``ef46ee7``, and from the hand-off views that ``make
+handoff`` wrote from them. Both levels pass sign-off in their recorded runs
+(SIGNOFF PASS); the top's run with the release bars has not been made yet. The
+open items at the end of this page say where the project's own checks miss.
 
 Outline and pins
 ----------------
@@ -109,10 +108,10 @@ early one against hold.
      - 18 ns on ``ring_clk``
 
 The measured insertion to the port registers, from the flat clock report of
-the second full sign-off, is given below. The plan allows at most 2.0 ns on
-``clk`` at the slow corner, which the load and motion registers miss. The
-latest register of the whole block, in the slices, is reached at 2.86 ns at
-the slow corner against the specification's 5.1 ns.
+the release run, is given below. The plan allows at most 2.0 ns on ``clk`` at
+the slow corner, which one motion register misses by 6 ps. The latest
+register of the whole block, in the slices, is reached at 2.833 ns at the
+slow corner against the specification's 5.1 ns.
 
 .. list-table::
    :header-rows: 1
@@ -123,20 +122,20 @@ the slow corner against the specification's 5.1 ns.
      - fast corner (ns)
    * - load
      - ``clk``
-     - 1.987 to 2.025
-     - 0.848 to 0.870
+     - 1.925 to 1.957
+     - 0.845 to 0.870
    * - motion
      - ``clk``
-     - 1.901 to 2.445
-     - 0.847 to 1.142
+     - 1.875 to 2.006
+     - 0.838 to 0.925
    * - echo
      - ``clk``
-     - 1.848 to 1.869
-     - 0.833 to 0.853
+     - 1.889 to 1.903
+     - 0.875 to 0.883
    * - ring
      - ``ring_clk``
-     - 0.520 to 0.605
-     - 0.214 to 0.276
+     - 0.499 to 0.556
+     - 0.207 to 0.242
 
 Echo port and the playback block
 --------------------------------
@@ -148,9 +147,10 @@ die, the playback block's setup time or clock-to-output delay, and the
 difference between the clock's arrival at the playback block's registers and
 at the block's ``clk`` pin. That leaves the block 3.2 ns of the 10 ns period,
 after the 0.3 ns setup uncertainty, for its insertion, clock-to-output delay
-and port wiring. At the second full sign-off every echo output met its 6.5 ns
-at every corner. The requirements give no hold figure for the echo port.
-The echo port registers are clocked at 0.83 to 0.85 ns at the fast corner,
+and port wiring. At the release run every echo output met its 6.5 ns at
+every corner in the top's sign-off. The requirements give no hold figure for
+the echo port. The echo port registers are clocked at 0.875 to 0.883 ns at
+the fast corner,
 which with their clock-to-output delay is the earliest the outputs can
 change after the edge at ``clk``. Tell the block's owner the playback
 block's hold requirement so that it can be constrained.
@@ -181,13 +181,13 @@ drop of your grid up to the straps comes on top of them.
 
    * - figure
      - limit
-     - second full sign-off
+     - release run
    * - static drop, top (``VDD`` worst)
      - 1.5%
-     - 0.094%
+     - 0.110%
    * - static drop, slice
      - 1.5%
-     - 0.051%
+     - 0.046%
    * - TopMetal2 spacing, top with the slices
      - 5 um
      - 0 violations, 47 pairs at exactly 5.000 um
@@ -270,10 +270,18 @@ In shift mode every port budget, and in both modes those of ``scan_en``,
 ``test_mode`` and the chain ports, counts from the mean clock arrival at the
 block's registers rather than from the clock pin. ``scan_en`` and
 ``test_mode`` get 2.0 ns and the chain ports 4.0 ns in and out. The hand-off
-SDC names the register whose clock pin stands for that mean. At the second
-full sign-off the scan shift simulation passed all ten chains of the flat
-top, and flat shift hold missed by up to 0.359 ns at the slow corner on
-``scan_out[1]``, which has no port buffer yet.
+SDC names the register whose clock pin stands for that mean, and it is one
+of the top's registers: the slices' registers, which the top sees only
+through their timing views, do not take part. At the release run the scan
+shift simulation passed all ten chains of the flat top. Timed flat, with the
+mean taken over every register of the block, slices included, the reference
+moves 0.54 ns (``clk``) and 0.79 ns (``ring_clk``) later at the slow corner,
+and hold then misses by up to 0.304 ns at ``scan_out[1]``, and in shift mode
+at ``echo_data``, ``ring_out_data`` and ``scan_out[0]``. Against the
+hand-off SDC's reference these ports meet hold. If your tester or your
+budgets count from the mean over all registers, add 0.3 ns of hold margin on
+these outputs on your side, or ask for the block's constraints to count from
+that mean.
 
 Models and estimates
 --------------------
@@ -347,7 +355,8 @@ Open items
 ----------
 
 Each item below stands in ``signoff/pending`` with its figure, from the run
-record Second full sign-off.
+record Release run. Sign-off's own checks do not judge them; the project's
+flat checks do.
 
 .. list-table::
    :header-rows: 1
@@ -355,27 +364,15 @@ record Second full sign-off.
    * - item
      - figure
      - limit
-   * - top hold, fast corner
-     - -0.036 ns, 7 endpoints behind ``motion_data`` inputs
+   * - flat hold at the mean-arrival ports, against the mean over every
+       register of the block
+     - -0.304 ns slow, -0.162 ns fast (``scan_out[1]``); in shift mode
+       ``echo_data``, ``ring_out_data`` and ``scan_out[0]`` by up to 0.26 ns
      - 0 ns
-   * - slew on ``test_mode``, slow corner
-     - 3.245 ns, 14 pins
-     - 2.507 ns
-   * - capacitance on two placement nets
-     - 427.4 fF, 375.7 fF
-     - 300 fF
-   * - ``scan_out[0]`` and ``scan_out[1]`` without a port buffer
-     - 2 ports
-     - every digital port buffered
-   * - clock slew, typical corner
-     - 348.38 ps, 1 pin
-     - 150 ps
    * - skew inside the top, SRAM pins included, flat
-     - 1.042 ns slow, 0.551 ns fast
+     - 0.895 ns slow (``u_table`` clock pin 0.816 ns ahead of its registers),
+       0.440 ns fast
      - 0.8 ns
-   * - ``clk`` insertion at the top's port registers, slow
-     - load 2.025 ns, motion 2.445 ns
+   * - ``clk`` insertion at the motion port registers, slow
+     - 2.006 ns
      - 2.0 ns (plan)
-   * - flat hold
-     - -0.359 ns slow (``scan_out[1]``), -0.192 ns fast
-     - 0 ns

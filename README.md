@@ -8,56 +8,95 @@ chirp and streams it to the playback DAC. It is built in IHP SG13G2 at
 100 MHz as a top level with five SRAMs and four copies of a hardened
 range-slice partition with three SRAMs each.
 
-<img src="runs/hemera_routed.png" width="480" alt="Routed top">
+<img src="runs/hemera_routed.png" width="480" alt="Routed top, release 1.0 candidate">
 
-The design is **not signed off**. The range slice is signed off: its full
-`signoff run` gives SIGNOFF PASS. The top is taken through scan stitching, a
-planned clock tree, routing, fill and GDS by the project's own flow, and its
-full run fails on hold at seven endpoints behind the motion inputs, slew and
-capacitance on a few nets, two scan output ports without a buffer and the
-slew of one clock net. The figures below and the open items at the end of
-this page say what passed and what did not. The RTL is frozen at commit
-`9f93aff` (see RTL freeze).
+## Release 1.0 candidate
+
+The release candidate is commit `ef46ee7`: both levels were built by its
+flow and judged by its sign-off configurations. The run record Release run
+gives the commands, the verdict lines and the run times.
+
+Both levels are signed off in their recorded runs: `signoff run` gives SIGNOFF
+PASS at `hemera_slice` and at `hemera` on the databases of `ef46ee7`, and the
+slice's run with the release bars (`--release`) passes too. The top's run with
+the release bars has not been made yet, so 1.0 stays a candidate until it
+passes. The project's own flat timing and flat clock checks miss on the
+figures in bold below.
 
 ## Targets and results
 
-The slice was built by the flow of commit `a6b1078` and signed off by
-`signoff run signoff/hemera_slice.toml --record`. The top was built by the
-same flow up to detailed routing. Its ECO stage did not converge (423 routing
-violations at the twelfth iteration after 42 minutes) and was stopped, so
-fill and GDS were made from the detailed-routed database. Its full run is
-`signoff run signoff/hemera.toml --record` on that database. The flat figures
-come from the own scripts on the two sign-off runs' netlists and extraction.
-The run records Top clock tree as planned trunks and Second full sign-off
-give the details. These figures do not come from one `make signoff`
-on one commit, which has not been run.
+Every figure below comes from the databases of `ef46ee7`: sign-off's
+recorded runs of both levels (figures in `runs/signoff.csv`) and the own
+checks (`make own-checks`) on those databases and on sign-off's extraction
+of them, as the run record Release run gives them.
 
 | target (the specification's) | limit | measured | source |
 |---|---|---|---|
-| core clock, slow corner, slice | 10 ns | setup +0.328 ns, hold +0.028 ns (fast), all corners and modes | slice sign-off |
-| core clock, top | 10 ns | setup +0.186 ns; **hold -0.036 ns at the fast corner, 7 endpoints behind motion_data inputs** | top sign-off |
-| core clock, flat | 10 ns | setup +0.156 ns (slow), echo stream +1.185 ns, broadcast +5.586 ns; **hold -0.359 ns (scan_out[1]) and -0.192 ns fast (scan_out[0], motion inputs)** | flat timing |
+| core clock, slice, every mode and corner | 10 ns | setup +0.463 ns (slow), hold +0.035 ns (fast) | slice sign-off |
+| core clock, top, every mode and corner | 10 ns | setup +0.371 ns (slow), hold +0.072 ns (fast) | top sign-off |
+| core clock, flat, both modes, slow and fast | 10 ns | setup +0.323 ns, echo stream +0.465 ns, broadcast +6.006 ns; **hold -0.304 ns slow, -0.162 ns fast at `scan_out[1]`, against the mean over all registers** | `make flat-timing` |
 | pulse period, 4,096 scatterers | 4,400 cycles | 4,120 cycles | bench `workload`, both levels |
 | first echo after its motion word | 4,400 cycles | 4,220 cycles | bench `workload`, both levels |
-| clock insertion, any flop or SRAM | 5.1 ns | 2.862 ns at the latest (slices' flops), slow corner | flat clock report |
-| skew inside each slice, SRAM pins included | 0.8 ns | 0.651 ns slow, 0.272 ns fast | flat clock report |
-| skew inside the top, SRAM pins included | 0.8 ns | **1.042 ns slow (missed)**, 0.551 ns fast | flat clock report |
-| top port registers | 2.0 ns (plan) | echo 1.869 ns; **load 2.025 ns, motion 2.445 ns at slow (missed)** | flat clock report |
-| port skew at port registers | 0.5 ns (sign-off) | top 0.423 ns, slice 0.136 ns | sign-off `clocks` |
-| hold buffers | under 10% of cell area | slice 1.76%, top 3.43%, flat 2.10% | `make hold-buffers` |
-| flat utilization | 52% at the start | 52.0% sized, 54.8% routed (every cell of the final databases) | floorplan check, `make flat-utilization` |
-| outline | 52% starting utilization within 1% | top 3,258.24 x 2,328.48 um (7,586,748 um²), slice 2,090.88 x 540.54 um (1,130,204 um²), 30.24 um channels | sign-off `goals` and `size` |
+| clock insertion, any flop or SRAM | 5.1 ns | 2.833 ns at the latest (slices' flops), slow corner | `make flat-clock` |
+| skew inside each slice, SRAM pins included | 0.8 ns | 0.685 ns slow, 0.289 ns fast | `make flat-clock` |
+| skew inside the top, SRAM pins included | 0.8 ns | **0.895 ns slow (missed)**, 0.440 ns fast | `make flat-clock` |
+| top port registers | 2.0 ns (plan) | load 1.957 ns, echo 1.903 ns; **motion 2.006 ns (missed)**, slow | `make flat-clock` |
+| port skew at port registers | 0.5 ns (sign-off) | top 0.073 ns, slice 0.135 ns | sign-off `clocks` |
+| clock slew | 150 ps (sign-off, typical) | top 55.5 ps, slice 83.8 ps | sign-off `clocks` |
+| hold buffers | under 10% of cell area | slice 1.64%, top 3.02%, flat 1.92% | `make hold-buffers` |
+| flat utilization | 52% at the start | 52.0% sized; 54.66% routed, every cell of the final databases | floorplan check, `make flat-utilization` |
+| outline | 52% starting utilization within 1% | top 3,258.24 x 2,328.48 um (7,586,747 um²), slice 2,090.88 x 540.54 um (1,130,204 um²), 30.24 um channels | sign-off `goals` and `size` |
 | layers | slice to Metal5 with its grid on TopMetal1, top to TopMetal1 with TopMetal2 power | as built; sign-off `routing` passes at both levels | sign-off |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 0 violations, 47 pairs at exactly 5.000 um | `make tm2-spacing` |
-| static IR drop | 3% a rail, 1.5% a level | slice 0.051%, top 0.094% | sign-off `ir` |
+| static IR drop | 3% a rail, 1.5% a level | slice 0.046%, top 0.110% | sign-off `ir` |
+| power, sustained workload | none given | slice 13.94 mW; top 78.56 mW with its four slices at their own runs' figure, of which 22.81 mW in the top's own cells and SRAMs; flat 78.56 mW | sign-off `power` |
 | DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
-| antennas | kit rule | slice and top pass | sign-off `antenna` |
+| antennas | kit rule | slice and top pass; the stricter deck of the sign-off guide, run once by hand on the top, finds 4 gates at ratios 201 to 215 against 200, within the 220 that the guide lets stand | sign-off `antenna` |
 | scan chains | every chain shifts | 10 of 10 chains of the flat top, 2 of 2 of the slice | `make scan-shift` |
 | no unknown control output after reset | four-state | met at both levels (RTL) | `make four-state` |
-| mutants caught | 26 of 30, 14 of 20 in control | slice 90% and 95%, top 96.7% and 95.0% | sign-off `mutants` |
+| mutants caught | 26 of 30, 14 of 20 in control | slice 90% and 95%, top 96.7% and 95% | sign-off `mutants` |
 | line and branch coverage | 90% | slice 99.8% and 99.5%, top 99.9% and 99.1% | sign-off `coverage` |
 
-Every miss has a row in `signoff/pending`.
+Misses are in bold. Each has a row in `signoff/pending` with its cause.
+
+## Closed and open
+
+Closed in this release, each with its run record: the top's hold, slew and
+capacitance misses of the second full sign-off (routed ECO in rounds, run
+record Release run); `test_mode`'s slew; the scan outputs' port buffers; the
+top's clock slew (sinks grouped by the rows of the bank column); the slice's
+tap SRAM outputs; the port budgets of the slice, derived again from measured
+arrivals (HEMERA-RTS floorplan, Measured arrivals and the budgets).
+
+Open:
+
+- Flat hold at the ports whose budgets count from the mean clock arrival:
+  -0.304 ns slow and -0.162 ns fast at `scan_out[1]`, and in shift mode at
+  `echo_data`, `ring_out_data` and `scan_out[0]` by up to 0.26 ns. Flat, the
+  mean takes in the slices' registers and lies 0.54 ns (`clk`) and 0.79 ns
+  (`ring_clk`) after the top registers' mean that the top's constraints and
+  the hand-off SDC count from. The ports meet hold against the latter.
+- Top skew with SRAM pins: 0.895 ns against 0.8 ns at the slow corner,
+  from `u_table`'s clock pin at 1.129 ns to a register at 2.024 ns. The
+  SRAM clock pins of `u_table` and banks 0 and 1 lead their registers by
+  0.82 and 0.74 ns against the 0.5 ns that the clock stage aims at: the
+  clock stage hung them 0.63 to 0.69 ns ahead on the nearest taps, and the
+  routed balance, which pads the groups' roots below those taps, moved the
+  registers 0.16 ns later. The top's tree has been built four
+  ways (run records First full sign-off of both levels, Top clock tree as
+  planned trunks, Release run): 2.268 ns (stock tree), 1.042 ns (planned trunks), 0.836 ns
+  (trunks with groups by half of the die, which failed sign-off on clock
+  slew) and 0.895 ns (groups by bank row, this release).
+- The motion port registers are clocked at up to 2.006 ns against the plan's
+  2.0 ns.
+- The core reset is distributed by repair with a 30% margin, not as a planned
+  buffered net; sign-off's slew check passes on it.
+- Six mutant survivors cannot be shown at any port; the tests page gives the
+  reason for each.
+- The slice is 23,700 cells without buffers at three taps a cycle, against the
+  plan's estimate of 15,000, so the die is about 8% larger than planned.
+- The aspect refinement is within 1.5 LSB of exact trigonometry, not the 1 LSB
+  that the plan's review expected.
 
 ## RTL freeze
 
@@ -101,17 +140,22 @@ It runs the lock, design, bench, coverage and mutant checks of both levels,
 the slice's flow through placement and scan with its floorplan and chain
 check and their planted faults, the top's placement, scan and check, the
 four-state reset simulation, and `signoff run --early` on both stitched
-databases. It ends with a line `N passed, N failed`, and took 12 minutes
-on a fresh clone of commit `ad441ab`.
+databases. It ends with a line `N passed, N failed`, and gave 7 passed,
+0 failed in 11.5 minutes on a fresh clone of commit `ef46ee7` with an empty
+HOME.
 
 The full build and sign-off, hours long and outside CI:
 
     make signoff
+    make release
 
-It builds the slice to GDS and signs it off, builds its views, builds the top
-to GDS and signs it off, runs the own checks (`make own-checks`) and writes
-the hand-off views (`make handoff`, described in the integration notes). The
-stages of one level can be run one at a time:
+`make signoff` builds the slice to GDS and signs it off, builds its views,
+builds the top to GDS and signs it off, both runs writing their figures to
+`runs/signoff.csv`, runs the own checks (`make own-checks`) and writes the
+hand-off views (`make handoff`, described in the integration notes).
+`make release` does all that and then runs sign-off with its release bars at
+both levels, which compare their figures with that record. The stages of one
+level can be run one at a time:
 
     make synth floorplan pdn place scan cts groute droute eco final gds LEVEL=hemera_slice
     make abstract
@@ -124,34 +168,3 @@ included. `python3 model/gen_cases.py` writes the test cases again. The
 scan chains and the own checks are described in the page on scan and own
 checks under `doc/`.
 
-## Open
-
-- Top hold: seven endpoints behind `motion_data` inputs miss hold by up to
-  0.036 ns at the fast corner. The ECO stage that repairs them routes the
-  whole top again, and that route did not converge (run record Second full
-  sign-off).
-- Top electrical: `test_mode` reaches 3.25 ns of slew at the slow corner
-  (2.507 ns allowed), because placement's port buffering skips an input held
-  by case analysis. Two placement nets (`_28332_/Y` and `place6343/X`) carry
-  up to 427 fF against 300 fF. `scan_out[0]` and `scan_out[1]` lost their
-  port buffers when the chains were stitched; the scan stage of `8aa6e2b`
-  buffers them, not yet routed.
-- Top clock: one leaf net in the north group by banks 2 and 3 reaches 348 ps
-  of slew at the typical corner (150 ps allowed), and the registers there
-  are clocked up to 0.4 ns after the rest of their group. This gives the
-  top's 1.042 ns skew with its SRAM pins and the motion port registers at up
-  to 2.445 ns. The clock stage of `8aa6e2b` keeps the tree's buffers off the
-  macros and reads the top's registers 0.19 ns earlier at the clock stage;
-  it has not been routed.
-- The core reset is distributed by repair with a 30% margin, not as a planned
-  buffered net.
-- `make signoff` from a clean checkout on one commit has not been run, and
-  the release run and its figures (HEMERA-RTS integration notes, Hand-off
-  views) are still to come. `make handoff` has run on the databases named
-  above.
-- Six mutant survivors cannot be shown at any port; the tests page gives the
-  reason for each.
-- The slice is 23,700 cells without buffers at three taps a cycle, against the
-  plan's estimate of 15,000, so the die is about 8% larger than planned.
-- The aspect refinement is within 1.5 LSB of exact trigonometry, not the 1 LSB
-  that the plan's review expected.
