@@ -41,7 +41,8 @@ foreach macro $kit_srams {
     lappend liberty [kit_sram_lib $macro $corner]
 }
 set constraints [list constraints/common.sdc constraints/hemera/interfaces.sdc constraints/hemera/$mode.sdc]
-foreach file [concat $liberty [list $top_netlist $slice_netlist $top_spef $slice_spef] $constraints] {
+set top_sdc [setting FLAT_TOP_TIMING]/$mode/$corner_name/effective.sdc
+foreach file [concat $liberty [list $top_netlist $slice_netlist $top_spef $slice_spef $top_sdc] $constraints] {
     if {![file isfile $file] || ![file readable $file]} {
         fail "missing file $file"
     }
@@ -140,6 +141,39 @@ if {$loaded ne {} || $partial > 0} {
 }
 puts "flat: every loaded net has parasitics, $unloaded drivers without load have none"
 
+# Take the registers that the mean-arrival budgets count from out of the top's sign-off
+# The top's sign-off reads the slices as blocks, so its mean leaves their registers out, and the hand-off's SDC counts
+# from the register that it chose. Flat, the mean would take in every slice register as well. The top's constraints
+# take the pins named here in place of their own choice, so that flat timing checks the budgets that sign-off and the
+# hand-off state. Each clock must have exactly one reference register in the resolved constraints of the same mode
+# and corner.
+set channel [open $top_sdc]
+set references {}
+while {[gets $channel line] >= 0} {
+    if {![string match *-reference_pin* $line]} {
+        continue
+    }
+    if {![regexp -- {-clock \[get_clocks \{?([^\s\}\]]+)\}?\].*-reference_pin \[get_pins (?:\{([^\}]+)\}|([^\s\]]+))\]} \
+            $line -> clock braced bare]} {
+        close $channel
+        fail "unparsed reference line in $top_sdc: $line"
+    }
+    dict set references $clock $braced$bare 1
+}
+close $channel
+set ::flat_reference_pins {}
+foreach clock {clk ring_clk} {
+    if {![dict exists $references $clock] || [dict size [dict get $references $clock]] != 1} {
+        set found [expr {[dict exists $references $clock] ? [dict keys [dict get $references $clock]] : {none}}]
+        fail "$top_sdc names no single reference register for $clock: $found"
+    }
+    set pin [lindex [dict keys [dict get $references $clock]] 0]
+    if {[get_pins -quiet $pin] eq {}} {
+        fail "reference register $pin of $clock from $top_sdc is not in the flat design"
+    }
+    dict set ::flat_reference_pins $clock $pin
+}
+
 # Read the top's constraints of the mode
 # ::hemera_flow stays unset, so the functional SDC holds scan_en low as sign-off does. The tree is built, so the
 # common SDC propagates the clocks and the shift budgets count from the registers' mean arrival.
@@ -161,10 +195,9 @@ foreach clock {clk ring_clk} {
 }
 
 # Name the registers that the mean-arrival budgets count from
-# Flat, every register of all five instances takes part in the mean, and SRAM clock pins are candidates.
+dict for {clock pin} $::flat_reference_pins {
+    puts "flat: budgets at the mean arrival of $clock count from $pin, as in the top's sign-off"
+}
 if {[array exists ::clock_arrival::chosen]} {
-    foreach key [lsort [array names ::clock_arrival::chosen]] {
-        lassign [split $key ,] clock pin
-        puts "flat: budgets at the mean arrival of $clock count from $pin"
-    }
+    fail "the constraints chose their own reference registers: [array names ::clock_arrival::chosen]"
 }

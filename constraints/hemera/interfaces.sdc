@@ -6,8 +6,16 @@ source /opt/signoff/sdc.tcl
 # Choose what the budgets count from
 # The functional budgets are the specification's, counted from the edge at the clock pin. Shift mode and the test
 # ports count from the registers' mean clock arrival, as sign-off does for budgets that the specification leaves open.
-set test_core [at_mean_arrival clk]
-set test_ring [at_mean_arrival ring_clk]
+# In flat timing of both levels, the script that reads this file names the register to count from: the one that the
+# top's own sign-off counted from at the same mode and corner. There the slices are blocks, whose registers take no
+# part in the mean, and flat the mean would count the slices' registers too and move 0.5 to 0.8 ns later.
+if {[info exists ::flat_reference_pins]} {
+    set test_core [list -clock clk -reference_pin [get_pins [dict get $::flat_reference_pins clk]]]
+    set test_ring [list -clock ring_clk -reference_pin [get_pins [dict get $::flat_reference_pins ring_clk]]]
+} else {
+    set test_core [at_mean_arrival clk]
+    set test_ring [at_mean_arrival ring_clk]
+}
 if {$port_reference eq "pin"} {
     set core [list -clock clk]
     set ring [list -clock ring_clk]
