@@ -102,8 +102,10 @@ and TopMetal1 upright, and the clock stage estimates them so:
    * - south and north
      - up the spine, then west to a root on the register nearest the middle
        of its sinks
-     - every flop and clock gate west of the slices, split at the middle row
-       of the die (bank column, table, spine, load and motion port registers)
+     - every flop and clock gate west of the slices (bank column, table,
+       spine, load and motion port registers): in the bank column, one
+       group for each row between two of its macros (rows 1 to 4); east of
+       the column, split at the middle row of the die (south and north)
    * - east
      - up the spine to the channel between the two slices nearest the echo
        strip's middle, east along that channel, then to a root in the strip
@@ -113,18 +115,26 @@ and TopMetal1 upright, and the clock stage estimates them so:
        taken off the chain as it passes
      - the four slice clock pins
 
+A group that spanned two rows of the bank column was joined by a net that
+the router took 1,400 um round a bank, with 325 ps of clock slew at the
+typical corner; a group for each row keeps every leaf net within one row.
 Behind the clock gate, a buffer at the gate splits its registers the same way
-into a south and a north group, each with its own trunk and root. The five
-SRAMs hang on branches of their own that lead the registers around them by
-0.5 ns, which the accumulator's one-cycle loop in the slice and the SRAM
-inputs' 1.0 ns of hold at the slow corner need. The gate is lifted up its own
-path to the tap that brings its registers closest to the ungated ones. Every
-group is then padded with ``sg13g2_buf_8`` stages ahead of its root until its
-registers' mean arrival is within 0.05 ns of the latest group's, and each
-slice pin is padded to the top's mean less 1.0 ns, or to the latest slice
-pin where that is later. Global routing pads the groups and slice pins once
-more on the routed wires, whose delays are close to the extracted ones, and
-routes every net again.
+into groups, each with its own trunk and root. The five SRAMs hang on
+branches of their own that lead the registers around them by 0.5 ns, which
+the accumulator's one-cycle loop in the slice and the SRAM inputs' 1.0 ns of
+hold at the slow corner need. The gate is lifted up its own path to the tap
+that brings its registers closest to the ungated ones. Every group is then
+padded with ``sg13g2_buf_8`` stages ahead of its root until its registers'
+mean arrival is within 0.05 ns of the latest group's, and each slice pin is
+padded to the top's mean less 1.0 ns, or to the latest slice pin where that
+is later. An SRAM hangs on a tap above its group's root, so these pads move
+its registers and not the SRAM: each SRAM branch is then padded back towards
+its registers' mean less 0.5 ns. Global routing pads the groups, the slice
+pins and the SRAM branches once more on the routed wires, whose delays are
+close to the extracted ones, and routes every net again. There a group that
+holds load, motion or echo port registers gives back its last pad if that
+pad takes one of them past 1.95 ns, which keeps 0.05 ns of the port
+registers' 2.0 ns target for extraction.
 
 The ``ring_clk`` tree is the tree builder's own from the ``ring_clk`` pin.
 Each slice's ``ring_clk`` pin hangs on the earliest tap within 400 um of it,

@@ -368,3 +368,29 @@ proc pad_until {pins inst input goal label} {
     }
     puts [format "clock: %s at %.3f ns behind %d pads, aimed at %.3f ns" $label [mean_arrival $pins] $pads $goal]
 }
+
+# The latest arrival among some pins
+proc latest_arrival {pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins {late_arrival $pin}]]
+}
+
+# Take back the last pad ahead of an input, if it is one with the given label prefix; 1 when one was taken
+proc unpad {inst input prefix} {
+    set term [$inst findITerm $input]
+    set net [$term getNet]
+    set pad {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+            set pad [$load getInst]
+        }
+    }
+    if {$pad eq {} || ![string match clock_pad_${prefix}* [$pad getName]]} {
+        return 0
+    }
+    set upstream [[$pad findITerm A] getNet]
+    $term disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+    $term connect $upstream
+    return 1
+}

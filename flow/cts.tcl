@@ -736,6 +736,16 @@ if {$clock_groups ne {}} {
             pad_until [list $pin] $buffer A $target [$buffer getName]
         }
     }
+
+    # Aim each SRAM again at its registers less the lead
+    # The SRAMs hang on taps above the roots, so the roots' pads move their registers and not them: on ef46ee7 their
+    # leads grew from 0.5 ns at the aim above to 0.63 to 0.69 ns here. Each SRAM branch is padded back.
+    foreach {name terms} $sram_clock_terms {
+        set buffer [$block findInst sram_clock_buffer_[string map {. _} $name]]
+        set pin [get_pins $name/[[[lindex $terms 0] getMTerm] getName]]
+        pad_until [list $pin] $buffer A [expr {[mean_arrival [dict get $sram_targets $name]] - $cts_sram_clock_lead}] \
+            [$buffer getName]
+    }
     detailed_placement {*}$legalize_options
     estimate_parasitics -placement
 }

@@ -98,9 +98,34 @@ if {[info exists cts_trunk_buffer]} {
             dict set groups $inst [registers_below $inst]
         }
     }
+    # Registers on the top's data ports, found as in the flat clock report: inputs go straight into registers and
+    # outputs come straight from them
+    set port_cells [concat \
+        [get_fanout -from [get_ports $route_port_inputs] -flat -endpoints_only -only_cells] \
+        [get_fanin -to [get_ports $route_port_outputs] -flat -startpoints_only -only_cells]]
+    set port_names [lsort -unique [lmap cell $port_cells {get_full_name $cell}]]
+    if {$port_names eq {}} {
+        fail "no register found on the data ports"
+    }
+
+    # A group's pads stop short of the goal where its port registers would pass the ceiling
+    # One pad is about 0.1 ns. On ef46ee7 the pad that took the core_row3 group to the goal took the motion port
+    # registers on its deepest leaves to 2.006 ns, extracted, against the 2.0 ns that the specification's port budgets
+    # allow (flat clock report); a group left one pad early costs skew, which hold repair below covers.
     set goal [tcl::mathfunc::max {*}[lmap {root pins} $groups {mean_arrival $pins}]]
     dict for {root pins} $groups {
+        set ports {}
+        foreach pin $pins {
+            if {[get_full_name [get_cells -of_objects $pin]] in $port_names} {
+                lappend ports $pin
+            }
+        }
         pad_until $pins $root A $goal route_[$root getName]
+        while {$ports ne {} && [latest_arrival $ports] > $route_port_ceiling && [unpad $root A route_]} {
+            estimate_parasitics -global_routing
+            puts [format "clock: route_%s one pad back, %d port registers at up to %.3f ns, ceiling %.3f ns" \
+                [$root getName] [llength $ports] [latest_arrival $ports] $route_port_ceiling]
+        }
     }
     set top_pins [concat {*}[dict values $groups]]
     set target [expr {[mean_arrival $top_pins] - $cts_block_lead}]
@@ -114,6 +139,24 @@ if {[info exists cts_trunk_buffer]} {
                 pad_until [list [get_pins [$load getName]/$cts_trunk_clock]] $inst A $target route_[$inst getName]
             }
         }
+    }
+
+    # Aim each SRAM again at the top's registers less its lead
+    # An SRAM hangs on a tap above its group's root, so the pads above move its registers and not the SRAM: on
+    # ef46ee7 the table's lead grew from 0.5 ns at the clock stage's aim to 0.82 ns extracted, and the top's skew with
+    # the SRAM clock pins to 0.895 ns against 0.8 ns. Each SRAM branch is padded back towards the aim.
+    set sram_goal [expr {[mean_arrival $top_pins] - $cts_sram_clock_lead}]
+    foreach inst [$block getInsts] {
+        if {![string match sram_clock_buffer_* [$inst getName]]} {
+            continue
+        }
+        set sram_pins {}
+        foreach term [[[$inst findITerm X] getNet] getITerms] {
+            if {[$term isInputSignal]} {
+                lappend sram_pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+            }
+        }
+        pad_until $sram_pins $inst A $sram_goal route_[$inst getName]
     }
     puts [format "route: top registers at %.3f ns after the balance" [mean_arrival $top_pins]]
 

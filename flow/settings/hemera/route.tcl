@@ -45,3 +45,11 @@ set eco_hold_margin 0.05
 set eco_cap_margin 15
 set eco_setup_trigger 0.0
 set eco_hold_trigger 0.0
+
+# Ceiling of the route-stage clock balance on the data ports' registers, in ns at the slow corner
+# The specification's port budgets take these registers at most 2.0 ns after the clock pin. The global routes' late
+# arrival read 0.013 ns under the extracted mean on ef46ee7 (top registers 1.933 against 1.946 ns), so the ceiling
+# keeps 0.05 ns of that for extraction.
+set route_port_inputs {load_valid load_data[*] motion_valid motion_data[*] echo_ready}
+set route_port_outputs {load_ready motion_ready echo_valid echo_data[*]}
+set route_port_ceiling 1.95
