@@ -242,3 +242,56 @@ figures. Estimates below are the reader's, from cell delays without wires.
      - The flat clock report gives every target at the slow and fast
        corners.
      - ``make flat-clock``
+
+Review of the bank-row groups and the SRAM and port balance
+-----------------------------------------------------------
+
+The top's clock plan later gained a group for each row of the bank column,
+the SRAM branches padded back to their lead after each balance, and a
+ceiling of 1.95 ns on the route-stage pads of groups that hold port
+registers (floorplan page, Clock plan). These were reviewed by a reader who
+had only the requirements, the specification and the floorplan page, with
+the kit's Liberty tables for figures. Three findings held. Two did not: the
+root buffer does not drive all eight trunks, since the clock stage splits
+its loads under the fanout limit of 8 (root 0.198 ns and split buffers
+0.431 ns at the slow corner, flat, on the release candidate), and the route
+stage repairs hold after its balance, so pads given back there are covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C8
+     - A group that holds port registers and is itself the latest group has
+       no pad to give back, so the ceiling bounds only groups that were
+       padded. With the latest group at 2.0 ns, a motion register above its
+       group's mean would end near 2.05 ns extracted.
+     - moderate
+     - None in the flow. The route stage logs the port registers' latest
+       arrival for every group that gives back a pad, and the flat clock
+       report fails a port register past 2.0 ns.
+     - ``make flat-clock`` (port registers, slow corner)
+   * - C9
+     - One ``sg13g2_buf_8`` pad is 0.11 to 0.13 ns at the slow corner,
+       wider than the 0.05 ns window, so an SRAM branch can keep a lead of
+       up to 0.55 ns and a group can end one pad past the goal. Stacked,
+       the top's skew with SRAM pins could reach about 0.81 ns.
+     - moderate
+     - None in the flow. The skew budget is measured, not assumed: the
+       clock stage reports each SRAM's lead and the flat clock report the
+       top's skew with SRAM pins.
+     - clock stage report; ``make flat-clock``
+   * - C10
+     - A group that gives back a pad moves its registers 0.1 ns earlier,
+       while its SRAM is aimed at the top's mean, so that SRAM's lead over
+       its own registers falls to about 0.4 ns and its input hold margin
+       with it.
+     - minor
+     - Hold at the SRAM inputs is repaired after the balance, at the route
+       stage and by the ECO stage, and flat timing checks it.
+     - ``make flat-timing`` (hold, both corners)

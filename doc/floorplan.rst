@@ -175,8 +175,8 @@ Measured arrivals and the budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The budgets above rest on the top's registers being clocked about 1.0 ns
-after each slice pin. The flat clock report of the release run (run record
-Release run) measured, in functional mode:
+after each slice pin. The flat clock report of release 1.0 (run record
+Release 1.0) measured, in functional mode:
 
 .. list-table::
    :header-rows: 1
@@ -187,25 +187,25 @@ Release run) measured, in functional mode:
      - echo port registers (ns)
      - top registers after the slice pins (ns)
    * - slow
-     - 0.930 to 0.971
-     - 1.946
-     - 1.889 to 1.903
-     - 0.975 to 1.016
+     - 0.858 to 0.926
+     - 1.895
+     - 1.768 to 1.782
+     - 0.969 to 1.037
    * - fast
-     - 0.396 to 0.433
-     - 0.861
-     - 0.875 to 0.883
-     - 0.428 to 0.465
+     - 0.377 to 0.393
+     - 0.827
+     - 0.816 to 0.823
+     - 0.434 to 0.450
 
 At the slow corner the offset is the 1.0 ns that the budgets assume, within
-0.025 ns, so the maximum budgets stand as derived. At the fast corner it is
-0.43 to 0.47 ns. The input minimum of 0.3 ns then asks for less than the
+0.04 ns, so the maximum budgets stand as derived. At the fast corner it is
+0.43 to 0.45 ns. The input minimum of 0.3 ns then asks for less than the
 broadcast gives (a top register launching 0.43 ns after the pin, plus its
 clock to output), and the output minimum of -1.0 ns asks the slice to hold
-its outputs 1.0 ns past its pin, more than the 0.47 ns that the top's
+its outputs 1.0 ns past its pin, more than the 0.45 ns that the top's
 capture needs. The budgets were therefore kept. The flat timing of the same
-run agrees with them: the broadcast paths have +6.006 ns setup and
-+0.563 ns hold, the echo stream +0.465 ns setup and +0.786 ns hold, at
+run agrees with them: the broadcast paths have +6.093 ns setup and
++0.568 ns hold, the echo stream +1.035 ns setup and +0.844 ns hold, at
 their worst corners, and the slice's own sign-off passes.
 
 Checks

@@ -259,9 +259,14 @@ GDS written by the first candidate's build)::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS hemera_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Top: not made yet. It follows the top's recorded run, and at about
-half an hour a run it did not fit after the second recorded run. ``signoff
-run signoff/hemera.toml --release`` on these databases is the next step.
+Top: not made in the same session. It was made later on the same
+databases, ``signoff run signoff/hemera.toml -j 6 --release --out
+build/release/hemera``, in 19 minutes::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hemera: 31 passed; not applicable: frozen, rebuilt, faults
+
+The run record Release 1.0 follows on from here.
 
 Run time
 --------
@@ -301,8 +306,7 @@ under Release candidate.
 What failed or went unchecked
 -----------------------------
 
-- The top's run with the release bars: not made yet; ``signoff run signoff/hemera.toml
-  --release`` on these databases is the next step.
+- The top's run with the release bars was made later (above), and passed.
 - The flat hold and flat clock misses above stand in ``signoff/pending``.
 - The kit's antenna deck in the stricter form that the sign-off guide gives
   (a driver joined only by a higher metal does not count as a diode) was run

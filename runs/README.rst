@@ -238,14 +238,32 @@ without the SRAMs and the slices.
      - 0
      - DRC and LVS clean
      - 373,186
+   * - release 1.0, SRAM branches aimed again, port cap
+     - top
+     - sign-off
+     - +0.474
+     - 0
+     - +0.072
+     - 0
+     - DRC and LVS clean
+     - 373,676
+   * - release 1.0
+     - slice
+     - sign-off
+     - +0.463
+     - 0
+     - +0.035
+     - 0
+     - DRC and LVS clean
+     - 366,830
 
 The area of the first two placements is the synthesis estimate of the cells
 as the floorplan holds them. The records behind these rows are the pages on
 the choice of taps per cycle, on placed timing, on the slice's first clock
 tree and routing, on the read-add loop and the slice's first pass to GDS, and
 on the top's tree and routing, on the first full sign-off, on the top's
-clock tree as planned trunks, on the second full sign-off and on the release
-run in this folder. The slice of the release is the slice of the first
+clock tree as planned trunks, on the second full sign-off, on the release
+run and on release 1.0 in this folder. The slice of the release is the slice of the first
 release candidate: rebuilt after the clock stage's change, it gave the same
 database byte for byte.
 

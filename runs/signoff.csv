@@ -1,19 +1,19 @@
 name,figure,value
 hemera,bench_echo_latency_cycles,4220
 hemera,bench_pulse_cycles,4120
-hemera,cell_area_um2,373186
+hemera,cell_area_um2,373676
 hemera,core_area_um2,7.1674e+06
 hemera,die_area_um2,7.58675e+06
-hemera,excepted_endpoints,1458
+hemera,excepted_endpoints,1442
 hemera,exceptions,10
-hemera,hold_slack_ns,0.072343
+hemera,hold_slack_ns,0.072439
 hemera,max_delays_ns,10
 hemera,period_ns,10
-hemera,power_mw,78.5573
-hemera,setup_slack_ns,0.370756
+hemera,power_mw,78.5394
+hemera,setup_slack_ns,0.474316
 hemera,synth_cells,17919
-hemera,timed_endpoints,12347
-hemera,wire_length_um,1.68145e+06
+hemera,timed_endpoints,12339
+hemera,wire_length_um,1.6765e+06
 hemera_slice,bench_echo_latency_cycles,4220
 hemera_slice,bench_pulse_cycles,4120
 hemera_slice,cell_area_um2,366830

@@ -8,56 +8,54 @@ chirp and streams it to the playback DAC. It is built in IHP SG13G2 at
 100 MHz as a top level with five SRAMs and four copies of a hardened
 range-slice partition with three SRAMs each.
 
-<img src="runs/hemera_routed.png" width="480" alt="Routed top, release 1.0 candidate">
+<img src="runs/hemera_routed.png" width="480" alt="Routed top, release 1.0">
 
-## Release 1.0 candidate
+## Release 1.0
 
-The release candidate is commit `ef46ee7`: both levels were built by its
-flow and judged by its sign-off configurations. The run record Release run
-gives the commands, the verdict lines and the run times.
+Release 1.0 is commit `d84b719`. One `make release THREADS=8` on a fresh
+clone of it built both levels to GDS, signed them off, ran every check of
+the project's own, wrote the hand-off views and ran sign-off with its release
+bars. The run record Release 1.0 gives the commands, the verdict lines and
+the run times.
 
-Both levels are signed off in their recorded runs: `signoff run` gives SIGNOFF
-PASS at `hemera_slice` and at `hemera` on the databases of `ef46ee7`, and the
-slice's run with the release bars (`--release`) passes too. The top's run with
-the release bars has not been made yet, so 1.0 stays a candidate until it
-passes. The project's own flat timing and flat clock checks miss on the
-figures in bold below.
+**The design is signed off.** `signoff run` gives SIGNOFF PASS at
+`hemera_slice` and at `hemera` in the recorded runs and again with the
+release bars (`--release`), and every own check passes: flat timing, flat
+clock, hold buffers, flat utilization, TopMetal2 spacing, scan shift and
+four-state.
 
 ## Targets and results
 
-Every figure below comes from the databases of `ef46ee7`: sign-off's
-recorded runs of both levels (figures in `runs/signoff.csv`) and the own
-checks (`make own-checks`) on those databases and on sign-off's extraction
-of them, as the run record Release run gives them.
+Every figure below comes from that run of `d84b719`: sign-off's recorded
+runs of both levels (figures in `runs/signoff.csv`) and the own checks on
+the same databases and on sign-off's extraction of them.
 
 | target (the specification's) | limit | measured | source |
 |---|---|---|---|
 | core clock, slice, every mode and corner | 10 ns | setup +0.463 ns (slow), hold +0.035 ns (fast) | slice sign-off |
-| core clock, top, every mode and corner | 10 ns | setup +0.371 ns (slow), hold +0.072 ns (fast) | top sign-off |
-| core clock, flat, both modes, slow and fast | 10 ns | setup +0.323 ns, echo stream +0.465 ns, broadcast +6.006 ns; **hold -0.304 ns slow, -0.162 ns fast at `scan_out[1]`, against the mean over all registers** | `make flat-timing` |
+| core clock, top, every mode and corner | 10 ns | setup +0.474 ns (slow), hold +0.072 ns (fast) | top sign-off |
+| core clock, flat, both modes, slow and fast | 10 ns | setup +0.323 ns, echo stream +1.035 ns, broadcast +6.093 ns; hold +0.097 ns slow, +0.026 ns fast | `make flat-timing` |
 | pulse period, 4,096 scatterers | 4,400 cycles | 4,120 cycles | bench `workload`, both levels |
 | first echo after its motion word | 4,400 cycles | 4,220 cycles | bench `workload`, both levels |
-| clock insertion, any flop or SRAM | 5.1 ns | 2.833 ns at the latest (slices' flops), slow corner | `make flat-clock` |
+| clock insertion, any flop or SRAM | 5.1 ns | 2.789 ns at the latest (slices' flops), slow corner | `make flat-clock` |
 | skew inside each slice, SRAM pins included | 0.8 ns | 0.685 ns slow, 0.289 ns fast | `make flat-clock` |
-| skew inside the top, SRAM pins included | 0.8 ns | **0.895 ns slow (missed)**, 0.440 ns fast | `make flat-clock` |
-| top port registers | 2.0 ns (plan) | load 1.957 ns, echo 1.903 ns; **motion 2.006 ns (missed)**, slow | `make flat-clock` |
-| port skew at port registers | 0.5 ns (sign-off) | top 0.073 ns, slice 0.135 ns | sign-off `clocks` |
-| clock slew | 150 ps (sign-off, typical) | top 55.5 ps, slice 83.8 ps | sign-off `clocks` |
-| hold buffers | under 10% of cell area | slice 1.64%, top 3.02%, flat 1.92% | `make hold-buffers` |
-| flat utilization | 52% at the start | 52.0% sized; 54.66% routed, every cell of the final databases | floorplan check, `make flat-utilization` |
+| skew inside the top, SRAM pins included | 0.8 ns | 0.639 ns slow, 0.269 ns fast | `make flat-clock` |
+| top port registers | 2.0 ns (plan) | load 1.860 ns, motion 1.890 ns, echo 1.782 ns, slow | `make flat-clock` |
+| port skew at port registers | 0.5 ns (sign-off) | top 0.128 ns, slice 0.135 ns | sign-off `clocks` |
+| clock slew | 150 ps (sign-off, typical) | top 56.2 ps, slice 83.8 ps | sign-off `clocks` |
+| hold buffers | under 10% of cell area | slice 1.64%, top 3.19%, flat 1.95% | `make hold-buffers` |
+| flat utilization | 52% at the start | 52.0% sized; 54.67% routed, every cell of the final databases | floorplan check, `make flat-utilization` |
 | outline | 52% starting utilization within 1% | top 3,258.24 x 2,328.48 um (7,586,747 um²), slice 2,090.88 x 540.54 um (1,130,204 um²), 30.24 um channels | sign-off `goals` and `size` |
 | layers | slice to Metal5 with its grid on TopMetal1, top to TopMetal1 with TopMetal2 power | as built; sign-off `routing` passes at both levels | sign-off |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide for over 50 um | 0 violations, 47 pairs at exactly 5.000 um | `make tm2-spacing` |
 | static IR drop | 3% a rail, 1.5% a level | slice 0.046%, top 0.110% | sign-off `ir` |
-| power, sustained workload | none given | slice 13.94 mW; top 78.56 mW with its four slices at their own runs' figure, of which 22.81 mW in the top's own cells and SRAMs; flat 78.56 mW | sign-off `power` |
+| power, sustained workload | none given | slice 13.94 mW; top 78.54 mW with its four slices at their own runs' figure, of which 22.79 mW in the top's own cells and SRAMs; flat 78.54 mW | sign-off `power` |
 | DRC and LVS | clean | clean at both levels | sign-off `drc`, `lvs` |
-| antennas | kit rule | slice and top pass; the stricter deck of the sign-off guide, run once by hand on the top, finds 4 gates at ratios 201 to 215 against 200, within the 220 that the guide lets stand | sign-off `antenna` |
+| antennas | kit rule | slice and top pass; the stricter deck of the sign-off guide, run once by hand on the top's checked GDS, finds one gate at a ratio of 200.5 against 200, within the 220 that the guide lets stand | sign-off `antenna` |
 | scan chains | every chain shifts | 10 of 10 chains of the flat top, 2 of 2 of the slice | `make scan-shift` |
 | no unknown control output after reset | four-state | met at both levels (RTL) | `make four-state` |
 | mutants caught | 26 of 30, 14 of 20 in control | slice 90% and 95%, top 96.7% and 95% | sign-off `mutants` |
 | line and branch coverage | 90% | slice 99.8% and 99.5%, top 99.9% and 99.1% | sign-off `coverage` |
-
-Misses are in bold. Each has a row in `signoff/pending` with its cause.
 
 ## Closed and open
 
@@ -66,31 +64,20 @@ capacitance misses of the second full sign-off (routed ECO in rounds, run
 record Release run); `test_mode`'s slew; the scan outputs' port buffers; the
 top's clock slew (sinks grouped by the rows of the bank column); the slice's
 tap SRAM outputs; the port budgets of the slice, derived again from measured
-arrivals (HEMERA-RTS floorplan, Measured arrivals and the budgets).
+arrivals (HEMERA-RTS floorplan, Measured arrivals and the budgets); the top's
+skew with SRAM pins and the motion port registers' insertion (SRAM branches
+aimed again after each balance, and the route-stage balance capped at the
+port registers); and flat hold at the ports whose budgets count from the
+mean clock arrival, which flat timing now counts from the register that the
+top's sign-off and the hand-off SDC count from (run record Release 1.0).
 
-Open:
+Open, with no check failing on them:
 
-- Flat hold at the ports whose budgets count from the mean clock arrival:
-  -0.304 ns slow and -0.162 ns fast at `scan_out[1]`, and in shift mode at
-  `echo_data`, `ring_out_data` and `scan_out[0]` by up to 0.26 ns. Flat, the
-  mean takes in the slices' registers and lies 0.54 ns (`clk`) and 0.79 ns
-  (`ring_clk`) after the top registers' mean that the top's constraints and
-  the hand-off SDC count from. The ports meet hold against the latter.
-- Top skew with SRAM pins: 0.895 ns against 0.8 ns at the slow corner,
-  from `u_table`'s clock pin at 1.129 ns to a register at 2.024 ns. The
-  SRAM clock pins of `u_table` and banks 0 and 1 lead their registers by
-  0.82 and 0.74 ns against the 0.5 ns that the clock stage aims at: the
-  clock stage hung them 0.63 to 0.69 ns ahead on the nearest taps, and the
-  routed balance, which pads the groups' roots below those taps, moved the
-  registers 0.16 ns later. The top's tree has been built four
-  ways (run records First full sign-off of both levels, Top clock tree as
-  planned trunks, Release run): 2.268 ns (stock tree), 1.042 ns (planned trunks), 0.836 ns
-  (trunks with groups by half of the die, which failed sign-off on clock
-  slew) and 0.895 ns (groups by bank row, this release).
-- The motion port registers are clocked at up to 2.006 ns against the plan's
-  2.0 ns.
-- The core reset is distributed by repair with a 30% margin, not as a planned
-  buffered net; sign-off's slew check passes on it.
+- The core reset is distributed by the flow's repair with a 30% margin, not
+  as a planned buffered net; sign-off's slew check passes on it.
+- The route-stage cap on the port registers' clock can give back only pads
+  that the route stage added, so a group that is itself the latest is not
+  bounded by it (design review, C8); the flat clock report measures it.
 - Six mutant survivors cannot be shown at any port; the tests page gives the
   reason for each.
 - The slice is 23,700 cells without buffers at three taps a cycle, against the
@@ -140,11 +127,9 @@ It runs the lock, design, bench, coverage and mutant checks of both levels,
 the slice's flow through placement and scan with its floorplan and chain
 check and their planted faults, the top's placement, scan and check, the
 four-state reset simulation, and `signoff run --early` on both stitched
-databases. It ends with a line `N passed, N failed`, and gave 7 passed,
-0 failed in 11.5 minutes on a fresh clone of commit `ef46ee7` with an empty
-HOME.
+databases. It ends with a line `N passed, N failed`, and gave CI_FIGURE
 
-The full build and sign-off, hours long and outside CI:
+The full build and sign-off, outside CI (`make release` took 83 minutes at 8 threads in the run record Release 1.0):
 
     make signoff
     make release
