@@ -97,7 +97,11 @@ across the slice boundary and the clock arrivals inside the slices are timed
 only by the flat run. It links ``hemera`` with the slice's netlist under
 ``u_slice0`` to ``u_slice3`` in OpenSTA, reads the top's parasitics and the
 slice's once for each copy (all from the sign-off runs' extraction), and reads
-the top's constraints of the mode with the clocks propagated.
+the top's constraints of the mode with the clocks propagated. Budgets that
+count from the registers' mean clock arrival count from the register that
+the top's sign-off chose at the same mode and corner, read from its resolved
+constraints (``effective.sdc``), because flat the mean would take in the
+slices' registers too.
 
 .. code-block:: sh
 
@@ -108,7 +112,8 @@ the top's constraints of the mode with the clocks propagated.
 Each run is one ``sta`` process. Results are in ``build/flat/timing`` and
 ``build/flat/clock``, with ``summary.txt`` joining their tables. A run fails
 when a file is missing, the design does not link, a loaded net has no
-parasitics, a constraint matches nothing, a report cannot be read, or a limit
+parasitics, a constraint matches nothing, the top's resolved constraints name
+no single reference register for a clock, a report cannot be read, or a limit
 is missed.
 
 The timing table gives the worst slack and the total negative slack of the
@@ -140,10 +145,6 @@ figures.
      - each SRAM clock pin, the mean arrival of the registers that feed it or
        take its data, and the lead
      - reported only
-
-Note that in shift mode the budgets that count from the registers' mean
-arrival take every register of the flat design, the slices' included, so
-flat shift-mode port budgets differ from those of the top's own sign-off run.
 
 Other own checks
 ----------------

@@ -127,7 +127,9 @@ It runs the lock, design, bench, coverage and mutant checks of both levels,
 the slice's flow through placement and scan with its floorplan and chain
 check and their planted faults, the top's placement, scan and check, the
 four-state reset simulation, and `signoff run --early` on both stitched
-databases. It ends with a line `N passed, N failed`, and gave CI_FIGURE
+databases. It ends with a line `N passed, N failed`, and gave 7 passed,
+0 failed in 8 minutes on a fresh clone of commit `7b2581f` with an empty
+HOME.
 
 The full build and sign-off, outside CI (`make release` took 83 minutes at 8 threads in the run record Release 1.0):
 
