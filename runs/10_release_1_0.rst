@@ -119,7 +119,7 @@ release`` (below).
 .. list-table::
    :header-rows: 1
 
-   * - figure, flat, slow corner
+   * - figure, slow corner (flat where extracted)
      - candidate (``ef46ee7``)
      - release 1.0 (``d84b719``)
    * - SRAM leads at the clock stage (table, banks 0 to 3)
