@@ -246,11 +246,12 @@ checks-fail:
 	CHECK_SLICE_DB=$(CHECK_SLICE_DB) CHECK_TOP_DB=$(CHECK_TOP_DB) CHECK_TOP_GDS=$(CHECK_TOP_GDS) \
 		CHECK_PYTHON=$(CHECK_PYTHON) CHECK_OPENROAD="$(CHECK_OPENROAD)" CHECK_DIR=$(CHECK_DIR) scripts/checks_fail.sh
 
-# Full rebuild and sign-off of both levels, hours long and outside CI
+# Full rebuild and sign-off of both levels and of the release 1.1 ECO, hours long and outside CI
 # The slice is built first, because the top takes its views and its GDS. The slice's sign-off runs beside the top's
-# flow, on SIGNOFF_JOBS cores, and ends before the top's sign-off, which reads its verdict. Both runs write their
-# figures to runs/signoff.csv. Every step after the builds runs even when one before it fails, and the target fails
-# at the end if any did.
+# flow, on SIGNOFF_JOBS cores, and ends before the top's sign-off, which reads its verdict. The ECO on the top's final
+# database is built beside the top's sign-off, and its own sign-off runs beside the own checks of release 1.0. Each
+# recorded run writes its figures to runs/signoff.csv, one at a time. Every step after the builds runs even when one
+# before it fails, and the target fails at the end if any did.
 SIGNOFF_JOBS ?= 6
 .PHONY: signoff release own-checks
 signoff:
@@ -263,12 +264,20 @@ signoff:
 	wait $$slice || status=1; \
 	tail -n 3 build/signoff/hemera_slice.log; \
 	[ -z "$$built" ] || exit 1; \
+	$(MAKE) revision-gds revision-image >build/signoff/hemera_revision_build.log 2>&1 & \
+	revision=$$!; \
 	signoff run signoff/hemera.toml --record || status=1; \
+	if ! wait $$revision; then tail -n 20 build/signoff/hemera_revision_build.log; exit 1; fi; \
+	signoff run signoff/hemera_revision.toml -j $(SIGNOFF_JOBS) --record >build/signoff/hemera_revision.log 2>&1 & \
+	revision=$$!; \
 	$(MAKE) own-checks || status=1; \
+	wait $$revision || status=1; \
+	tail -n 3 build/signoff/hemera_revision.log; \
+	$(MAKE) own-checks-revision || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
-# Release runs: sign-off's release bars at both levels, after the recorded runs of make signoff
+# Release runs: sign-off's release bars at both levels and on the ECO, after the recorded runs of make signoff
 # A release run compares its figures with runs/signoff.csv and may not write them, so it follows the recorded runs.
 # Its reports go to build/release/, and the recorded runs' folders, which the top's run and the hand-off read, stay.
 release: signoff
@@ -277,9 +286,14 @@ release: signoff
 	signoff run signoff/hemera_slice.toml -j $(SIGNOFF_JOBS) --release --out build/release/hemera_slice \
 		>build/release/hemera_slice.log 2>&1 & \
 	slice=$$!; \
+	signoff run signoff/hemera_revision.toml -j $(SIGNOFF_JOBS) --release --out build/release/hemera_revision \
+		>build/release/hemera_revision.log 2>&1 & \
+	revision=$$!; \
 	signoff run signoff/hemera.toml --release --out build/release/hemera || status=1; \
 	wait $$slice || status=1; \
 	tail -n 3 build/release/hemera_slice.log; \
+	wait $$revision || status=1; \
+	tail -n 3 build/release/hemera_revision.log; \
 	exit $$status
 
 # Own checks on the final databases and on sign-off's extracted views
@@ -337,3 +351,4 @@ flat-fails:
 	@echo "flat-fails: both scripts failed as expected"
 
 include flow/handoff.mk
+include flow/revision.mk

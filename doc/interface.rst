@@ -252,9 +252,17 @@ Top registers (node 0)
      - read
      -
      - [0] pulse set pending, [1] load set pending, [2] core ready
+   * - 0x0D
+     - REVISION
+     - read
+     - 0x11
+     - release number, [7:4] major and [3:0] minor
 
-Reads of an apply address return 0. The start address counts scatterers
-(0 to 4,095) or table words (0 to 255, bits [7:0]).
+Reads of an apply address return 0. A write to REVISION passes unserved, as
+one to STATUS does, and a read returns 0x11 in release 1.1. Release 1.0 has no
+REVISION register, so its node 0 passes a read of 0x0D unchanged and unserved.
+The start address counts scatterers (0 to 4,095) or table words (0 to 255,
+bits [7:0]).
 
 Slice registers (node 1 + k)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

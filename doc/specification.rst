@@ -390,6 +390,22 @@ The ring's frame format, the register maps of both levels, the settings
 transfers and the outcome of every pair of requests that meet on one resource
 are in the HEMERA-RTS interface description.
 
+Releases
+--------
+
+Release 1.1 adds one register to the top's node: REVISION at address 0x0D,
+read-only, which reads 0x11 (major release 1 in [7:4], minor release 1 in
+[3:0]). A write to it passes unserved. Nothing else changes, in the register
+maps, the slices or the datapath. Each bit of the byte is driven by one of two
+tie cells, one high and one low, placed beside the read path, so a later
+release can change the byte by a metal-only change.
+
+Release 1.1 is built as a functional ECO on the routed database of release
+1.0. The released RTL and testbench stay as they are. The change is a patch
+under ``eco/revision/`` that the build applies to a copy of them, and the ECO
+adds the register's logic to the released top database without moving any of
+its cells. The slices are those of release 1.0.
+
 Floorplan and clocking
 ----------------------
 

@@ -51,9 +51,18 @@ tally floorplan_hemera $?
 wait "$function_job"
 tally function_hemera $?
 
+# Check the release 1.1 patch's function on a patched copy of the RTL and bench, beside the four-state simulation
+step revision_sources make revision-sources
+tally revision_sources $?
+step function_hemera_revision signoff run signoff/hemera_revision.toml --only lock,design,bench,coverage,mutants \
+    -j 6 --out build/signoff/ci_function_hemera_revision &
+function_job=$!
+
 # Hold every control output known after reset, in a four-state simulation
 step four_state make four-state
 tally four_state $?
+step four_state_revision make four-state-revision
+tally four_state_revision $?
 
 # Hold each level's constraints to the limits before routing
 step early_hemera_slice signoff run signoff/hemera_slice.toml --early build/hemera_slice/scan/scan.odb \
@@ -62,6 +71,9 @@ tally early_hemera_slice $?
 step early_hemera signoff run signoff/hemera.toml --early build/hemera/scan/scan.odb \
     --out build/signoff/ci_early_hemera
 tally early_hemera $?
+
+wait "$function_job"
+tally function_hemera_revision $?
 
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
