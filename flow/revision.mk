@@ -49,11 +49,13 @@ $(REVISION_DIR)/eco/eco.gds: $(REVISION_DIR)/eco/eco.odb $(BLOCK_GDS_hemera) FOR
 		GDS_LAYER_MAP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 		$(PYTHON_EXE) flow/gds.py $(@D)/eco.def $@ hemera
 
-revision-image: runs/hemera_revision_routed.png
-runs/hemera_revision_routed.png: $(REVISION_DIR)/eco/eco.odb FORCE
-	@flow/stage.sh $(REVISION_DIR)/image/routed.stamp $@ $(REVISION_DIR)/image/routed.log \
-		$(REVISION_DIR)/eco/eco.stamp flow/image.tcl $(TOOLS) -- \
-		env LEVEL=hemera_revision STAGE=eco IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+# Picture of the ECO's cells and routes
+revision-image: runs/hemera_revision_eco.png
+runs/hemera_revision_eco.png: $(REVISION_DIR)/eco/eco.odb FORCE
+	@flow/stage.sh $(REVISION_DIR)/image/eco.stamp $@ $(REVISION_DIR)/image/eco.log \
+		$(REVISION_DIR)/eco/eco.stamp flow/revision_image.tcl $(TOOLS) -- \
+		env IMAGE_DB=$(REVISION_DIR)/eco/eco.odb IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -gui -no_init -no_splash -threads $(THREADS) flow/revision_image.tcl
 	@echo "image: $@, $$(stat -c %s $@) bytes"
 
 # Own checks on the ECO's database, on sign-off's extraction of it, and on the patched RTL

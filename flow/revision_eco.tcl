@@ -23,7 +23,7 @@ close $source
 if {![regexp {localparam logic \[7:0\] REVISION = 8'h([0-9A-Fa-f]{2});} $text -> digits]} {
     fail "no REVISION byte in $patched/rtl/top/hemera_top_registers.sv"
 }
-set revision [expr {0x$digits}]
+scan $digits %x revision
 puts [format "eco: REVISION reads 0x%02X" $revision]
 
 # Check that the patched synthesis holds the tie cells and the registers that the patch drives
@@ -65,6 +65,9 @@ proc time_extracted {db name} {
     sta::redirect_string_begin
     with_test_ports_free {report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 100000}
     set report [sta::redirect_string_end]
+    set file [open $::stage_dir/electrical_$name.rpt w]
+    puts $file $report
+    close $file
     set misses [regexp -all -line {VIOLATED} $report]
     puts "eco: $name, $misses pins over a slew, capacitance or fanout limit"
     return $misses
@@ -87,10 +90,40 @@ proc register {name} {
     return [dict get $::registers $name]
 }
 proc output_of {name} {
-    return [[[register $name] findITerm Q] getNet]
+    return [with_room [[[register u_registers.u_node.$name] findITerm Q] getNet]]
 }
 
-# Take an input port's signal after its port buffer
+# Give a net room for one more load within the fanout limit of 8
+# A full net hands its load nearest the driver, and the new one, to a buffer of its own.
+set buffers 0
+proc with_room {net} {
+    set loads {}
+    set driver {}
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+            lappend loads $term
+        } elseif {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        }
+    }
+    if {[llength $loads] < 8} {
+        return $net
+    }
+    lassign [$driver getLocation] x y
+    set nearest [lindex [lsort -real -index 0 [lmap term $loads {
+        lassign [[$term getInst] getLocation] load_x load_y
+        list [expr {abs($load_x - $x) + abs($load_y - $y)}] $term
+    }]] 0 1]
+    set branch [add_net revision_branch_[incr ::buffers]]
+    add_cell revision_buffer_$::buffers sg13g2_buf_2 [list A $net X $branch]
+    $nearest disconnect
+    $nearest connect $branch
+    puts "eco: [$net getName] has [llength $loads] loads, [[$nearest getInst] getName] moved behind\
+        revision_buffer_$::buffers"
+    return $branch
+}
+
+# Take an input port's signal after its port buffer or delay cell, which must stay the port's only load
 proc port_signal {name} {
     set net [[$::block findBTerm $name] getNet]
     set loads {}
@@ -99,10 +132,13 @@ proc port_signal {name} {
             lappend loads $term
         }
     }
-    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getInst] getMaster] getName]]} {
-        return [[[lindex $loads 0] getInst] findITerm X] getNet]
+    if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[regexp {^sg13g2_(buf|dlygate)} [[$buffer getMaster] getName]]} {
+            return [with_room [[$buffer findITerm X] getNet]]
+        }
     }
-    return $net
+    fail "port $name does not end on one buffer or delay cell"
 }
 
 # Record the released cells' places and states
@@ -143,21 +179,22 @@ add_cell $tie_low sg13g2_tielo [list L_LO $low]
 # The data byte is at the node's input when the frame matched, the next byte index is 2 and no start bit comes in.
 set in_start [port_signal ring_in_start]
 set idle [add_net revision_idle]
-add_cell revision_idle sg13g2_nor4_1 [list A $in_start B [output_of next_index\[0\]] C [output_of next_index\[2\]] \
+add_cell revision_decode_idle sg13g2_nor4_1 [list A $in_start B [output_of next_index\[0\]] C [output_of next_index\[2\]] \
     D [output_of reg_write] Y $idle]
 set zeros [add_net revision_zeros]
-add_cell revision_zeros sg13g2_nor4_1 [list A [output_of reg_addr\[1\]] B [output_of reg_addr\[4\]] \
+add_cell revision_decode_zeros sg13g2_nor4_1 [list A [output_of reg_addr\[1\]] B [output_of reg_addr\[4\]] \
     C [output_of reg_addr\[5\]] D [output_of reg_addr\[6\]] Y $zeros]
 set match_n [add_net revision_match_n]
-add_cell revision_match_n sg13g2_nand4_1 [list A [output_of frame_match] B [output_of next_index\[1\]] \
+add_cell revision_decode_match sg13g2_nand4_1 [list A [output_of frame_match] B [output_of next_index\[1\]] \
     C [output_of reg_addr\[0\]] D [output_of reg_addr\[2\]] Y $match_n]
 set rest_n [add_net revision_rest_n]
-add_cell revision_rest_n sg13g2_nand3_1 [list A $idle B $zeros C [output_of reg_addr\[3\]] Y $rest_n]
+add_cell revision_decode_rest sg13g2_nand3_1 [list A $idle B $zeros C [output_of reg_addr\[3\]] Y $rest_n]
 
 # Drive the data and served registers from two copies of the decode, within the fanout limit of 8
+# Cells and nets have names apart, because a SPEF node of a net that shares a cell's name reads as a pin of that cell.
 foreach copy {0 1} {
     set read($copy) [add_net revision_read_$copy]
-    add_cell revision_read_$copy sg13g2_nor3_1 [list A $match_n B [output_of reg_addr\[7\]] C $rest_n Y $read($copy)]
+    add_cell revision_decode_read_$copy sg13g2_nor3_1 [list A $match_n B [output_of reg_addr\[7\]] C $rest_n Y $read($copy)]
 }
 
 # Replace the data byte with the tie levels on that read
@@ -223,53 +260,86 @@ foreach inst $waiting {
     }
     dict set targets [$inst getName] [list $point]
 }
-foreach inst $added {
-    lassign [lindex [dict get $targets [$inst getName]] 0] x y
-    $inst setLocation [expr {int($x)}] [expr {int($y)}]
-    $inst setPlacementStatus PLACED
+# Runs of fill cells in each row, in order of x
+# Fill covers every site that no cell holds, so a run of adjacent fill cells is free room.
+set row_orient [dict create]
+foreach row [$block getRows] {
+    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
 }
-
-# Clear fill round the targets, and widen the clearing until the new cells are legal
-# Every released cell is locked, so only the new cells move onto the cleared sites.
+set fill_rows [dict create]
 foreach inst [$block getInsts] {
-    if {[dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+    if {[[$inst getMaster] getName] in $kit_fillers} {
+        set box [$inst getBBox]
+        dict lappend fill_rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
     }
 }
-set removed 0
-set placed 0
-foreach reach {6 12 24 48} {
-    set reach_dbu [ord::microns_to_dbu $reach]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $kit_fillers} {
+dict for {y fills} $fill_rows {
+    dict set fill_rows $y [lsort -integer -index 0 $fills]
+}
+
+# Take the nearest run of fill cells whose width equals the cell's, else a wider one 5 um nearer
+# An exact run leaves no gap, so no fill cell is added back, but a long way to the cell's loads collects antenna
+# area: a multiplexer put 25 um off its register took Metal2 to an antenna ratio of 208 against 200.
+set gap_cost [ord::microns_to_dbu 5]
+proc free_run {width x y reach} {
+    set best {}
+    dict for {row fills} $::fill_rows {
+        if {abs($row - $y) > $reach} {
             continue
         }
-        set box [$inst getBBox]
-        foreach target [dict values $targets] {
-            lassign [lindex $target 0] x y
-            if {[$box xMax] > $x - $reach_dbu && [$box xMin] < $x + $reach_dbu
-                    && [$box yMax] > $y - $reach_dbu && [$box yMin] < $y + $reach_dbu} {
-                odb::dbInst_destroy $inst
-                incr removed
-                break
+        set count [llength $fills]
+        for {set first 0} {$first < $count} {incr first} {
+            lassign [lindex $fills $first] left right
+            set last $first
+            while {$right - $left < $width && $last + 1 < $count} {
+                lassign [lindex $fills [expr {$last + 1}]] next_left next_right
+                if {$next_left != $right} {
+                    break
+                }
+                set right $next_right
+                incr last
+            }
+            if {$right - $left < $width} {
+                continue
+            }
+            set cost [expr {abs($left + $width / 2 - $x) + abs($row - $y) + ($right - $left > $width ? $::gap_cost : 0)}]
+            if {$best eq {} || $cost < [lindex $best 0]} {
+                set best [list $cost $row $first $last $left $right]
             }
         }
     }
-    if {![catch {detailed_placement -max_displacement [list $reach $reach]} message]} {
-        set placed 1
-        break
+    return $best
+}
+
+# Place each new cell on such a run, removing the fill cells there
+set removed 0
+set gaps 0
+proc put_on_fill {inst x y} {
+    set width [[$inst getMaster] getWidth]
+    set reach [ord::microns_to_dbu 100]
+    set run [free_run $width $x $y $reach]
+    if {$run eq {}} {
+        fail "no free run of [ord::dbu_to_microns $width] um within 100 um of [$inst getName]'s target"
     }
-    puts "eco: the new cells do not fit within $reach um ($message), clearing further"
-}
-if {!$placed} {
-    fail "the new cells found no legal sites"
-}
-foreach inst [$block getInsts] {
-    if {[dict exists $released [$inst getName]]} {
-        $inst setPlacementStatus [lindex [dict get $released [$inst getName]] 2]
+    lassign $run cost row first last left right
+    set fills [dict get $::fill_rows $row]
+    foreach entry [lrange $fills $first $last] {
+        odb::dbInst_destroy [lindex $entry 2]
+        incr ::removed
     }
+    dict set ::fill_rows $row [lreplace $fills $first $last]
+    if {$right - $left > $width} {
+        incr ::gaps
+    }
+    $inst setOrient [dict get $::row_orient $row]
+    $inst setLocation $left $row
+    $inst setPlacementStatus PLACED
 }
-puts "eco: $removed fill cells removed round the new cells"
+foreach inst $added {
+    lassign [lindex [dict get $targets [$inst getName]] 0] x y
+    put_on_fill $inst $x $y
+}
+puts "eco: $removed fill cells removed under the new cells, $gaps gaps left to fill"
 
 # Fail on a released cell that moved
 set moved 0
@@ -319,21 +389,64 @@ proc route_in_detail {} {
 }
 set violations [route_in_detail]
 
-# Repair antennas on the new routes and route again
-set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
-for {set round 1} {$antenna_nets > 0 && $round <= $route_antenna_rounds} {incr round} {
-    repair_antennas -ratio_margin $route_antenna_margin -iterations 1
-    set violations [route_in_detail]
-    set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
-    puts "eco: antenna round $round, $violations violations, $antenna_nets nets with antenna violations"
+# Put a diode beside each gate that the new routes leave over its antenna ratio, and route its net again
+# repair_antennas cannot place a diode here, because fill covers every free site (DPL-0036).
+proc antenna_pins {} {
+    set found {}
+    check_antennas -report_file $::stage_dir/antenna.rpt
+    set report [open $::stage_dir/antenna.rpt]
+    set net {}
+    set pin {}
+    foreach line [split [read $report] "\n"] {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+            continue
+        }
+        if {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name]} {
+            set pin [list $net $inst_name $pin_name]
+            continue
+        }
+        if {[string match *VIOLATED* $line] && $pin ne {} && $pin ni $found} {
+            lappend found $pin
+        }
+    }
+    close $report
+    return $found
 }
+set diodes 0
+for {set round 1} {$round <= $route_antenna_rounds} {incr round} {
+    set pins [antenna_pins]
+    if {$pins eq {}} {
+        break
+    }
+    global_route -start_incremental
+    foreach pin $pins {
+        lassign $pin net_name inst_name pin_name
+        set net [$block findNet $net_name]
+        set gate [$block findInst $inst_name]
+        if {$net eq "NULL" || $gate eq "NULL"} {
+            fail "antenna report names $inst_name/$pin_name on $net_name, not in the database"
+        }
+        set diode [add_cell revision_diode_[incr diodes] $kit_diode [list A $net]]
+        lassign [$gate getLocation] x y
+        put_on_fill $diode $x $y
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set touched $net_name $net
+        puts "eco: diode revision_diode_$diodes on $net_name beside $inst_name/$pin_name"
+    }
+    global_connect
+    global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+    set violations [route_in_detail]
+}
+set antenna_nets [llength [antenna_pins]]
 puts "eco: $violations routing violations, $antenna_nets nets with antenna violations"
 if {$violations > 0} {
     fail "the ECO's routes have $violations violations"
 }
 
-# Fill the gaps left beside the new cells
-filler_placement $kit_fillers
+# Fill the gaps left beside the new cells, under names of their own
+filler_placement -prefix revision_fill_ $kit_fillers
 global_connect
 check_placement -verbose
 check_supplies
