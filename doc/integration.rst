@@ -17,6 +17,44 @@ pass sign-off in their recorded runs and with the release bars (SIGNOFF
 PASS), and every check of the project's own passes. The open items at the
 end of this page are those that no check fails on.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one read-only register added at node 0,
+REVISION (0x0D), which reads 0x11. For integration nothing else changes: the
+outline, the pins and their order, the clock tree, the slices and every
+budget on this page are those of release 1.0, and sign-off's ``frozen``
+check holds them to the released database. The hand-off views of the top
+come from the ECO's database, and those of the slice are release 1.0's.
+
+Each bit N of the REVISION byte enters the read path at input ``A1`` of the
+multiplexer ``revision_data_N`` (``sg13g2_mux2_1``), which is tied to one of
+two cells that stand among the multiplexers, west of slice 0 and north of the
+ring pins. To change the byte in a later release, you move a bit's ``A1``
+from one tie net to the other in metal alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - kind
+     - place (um, lower left)
+     - net, and the bits that it drives in release 1.1
+   * - ``u_registers.u_revision_tie.u_high``
+     - ``sg13g2_tiehi``
+     - (998.40, 453.60)
+     - ``revision_high``, bits 0 and 4
+   * - ``u_registers.u_revision_tie.u_low``
+     - ``sg13g2_tielo``
+     - (988.32, 457.38)
+     - ``revision_low``, bits 1, 2, 3, 5, 6 and 7
+
+The multiplexers stand between (978.24, 378.00) and (1,002.24, 480.06) um,
+halfway between the read path's logic and the ``u_registers.u_node.out_data``
+flops. Every multiplexer is within 47 um of both ties (distance along x plus
+y), except ``revision_data_2``, which is 76 um from the tie-high and 89 um
+from the tie-low.
+
 Outline and pins
 ----------------
 

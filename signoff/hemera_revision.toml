@@ -5,8 +5,8 @@ patience = 3
 # Release 1.1: the released top with the REVISION register added by a functional ECO on its routed database
 [files]
 synth = "build/hemera_revision/synth/netlist.v"
-odb = "build/hemera_revision/final/final.odb"
-gds = "build/hemera_revision/final/final.gds"
+odb = "build/hemera_revision/eco/eco.odb"
+gds = "build/hemera_revision/eco/eco.gds"
 
 # The released top's final database is the start, and the ECO moves none of its cells
 [frozen]
