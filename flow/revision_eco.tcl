@@ -177,10 +177,15 @@ add_cell $tie_low sg13g2_tielo [list L_LO $low]
 
 # Decode a read of 0x0D at byte 2 of a frame to node 0
 # The data byte is at the node's input when the frame matched, the next byte index is 2 and no start bit comes in.
+# next_index resets to 4, and the kit's flops reset only to 0, so synthesis stores its bit 2 inverted: that flop's
+# output is high at index 2.
+if {![regexp {\$_DFFE?_P[NP]1} [[register u_registers.u_node.next_index\[2\]] getName]]} {
+    fail "the flop of next_index\[2\] does not reset to 1, so its output may not be inverted"
+}
 set in_start [port_signal ring_in_start]
 set idle [add_net revision_idle]
-add_cell revision_decode_idle sg13g2_nor4_1 [list A $in_start B [output_of next_index\[0\]] C [output_of next_index\[2\]] \
-    D [output_of reg_write] Y $idle]
+add_cell revision_decode_idle sg13g2_nor4_1 [list A $in_start B [output_of next_index\[0\]] C [output_of reg_write] \
+    D [output_of reg_addr\[7\]] Y $idle]
 set zeros [add_net revision_zeros]
 add_cell revision_decode_zeros sg13g2_nor4_1 [list A [output_of reg_addr\[1\]] B [output_of reg_addr\[4\]] \
     C [output_of reg_addr\[5\]] D [output_of reg_addr\[6\]] Y $zeros]
@@ -188,13 +193,14 @@ set match_n [add_net revision_match_n]
 add_cell revision_decode_match sg13g2_nand4_1 [list A [output_of frame_match] B [output_of next_index\[1\]] \
     C [output_of reg_addr\[0\]] D [output_of reg_addr\[2\]] Y $match_n]
 set rest_n [add_net revision_rest_n]
-add_cell revision_decode_rest sg13g2_nand3_1 [list A $idle B $zeros C [output_of reg_addr\[3\]] Y $rest_n]
+add_cell revision_decode_rest sg13g2_nand4_1 [list A $idle B $zeros C [output_of reg_addr\[3\]] \
+    D [output_of next_index\[2\]] Y $rest_n]
 
 # Drive the data and served registers from two copies of the decode, within the fanout limit of 8
 # Cells and nets have names apart, because a SPEF node of a net that shares a cell's name reads as a pin of that cell.
 foreach copy {0 1} {
     set read($copy) [add_net revision_read_$copy]
-    add_cell revision_decode_read_$copy sg13g2_nor3_1 [list A $match_n B [output_of reg_addr\[7\]] C $rest_n Y $read($copy)]
+    add_cell revision_decode_read_$copy sg13g2_nor2_1 [list A $match_n B $rest_n Y $read($copy)]
 }
 
 # Replace the data byte with the tie levels on that read

@@ -12,8 +12,6 @@ gds = "build/hemera_revision/eco/eco.gds"
 [frozen]
 start = "build/hemera/final/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "revision_fill_*"]
-reason = "fill cells where the ECO places its cells are removed, and the gaps left beside the new cells are filled again"
 
 # The ECO's own targets
 [[goal]]
