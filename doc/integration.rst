@@ -354,9 +354,14 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below into ``build/handoff`` from the final
-databases and from sign-off's extraction. ``manifest.txt`` lists every file
-with its size, MD5, the commit and the run that made it. The corners are
-those of the table above.
+databases and from sign-off's extraction. The top's views are those of
+release 1.1, from the ECO's database (``build/hemera_revision/eco``) and its
+sign-off run ``hemera_revision``, and keep the cell's name ``hemera``. The
+slice's are release 1.0's, which 1.1 leaves unchanged. ``make handoff
+HANDOFF_TOP=hemera HANDOFF_DIR=build/handoff_1_0`` writes release 1.0's top
+instead. ``manifest.txt`` names the release and the databases, and lists
+every file with its size, MD5, the commit and the run that made it. The
+corners are those of the table above.
 
 .. list-table::
    :header-rows: 1

@@ -2,11 +2,27 @@
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SIGNOFF_DIR ?= build/signoff
-HANDOFF_FLAT_DIR ?= $(or $(FLAT_DIR),build/flat)
 HANDOFF_THREADS ?= 4
 HANDOFF_OPENROAD := openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_STAGE = $(HANDOFF_DIR).partial
-HANDOFF_PATHS = --signoff $(HANDOFF_SIGNOFF_DIR) --flat $(HANDOFF_FLAT_DIR)
+
+# Top of the hand-off, named by its sign-off run
+# The default is release 1.1 from the ECO's database, and HANDOFF_TOP=hemera gives release 1.0 from the released
+# final database. The top's files keep the cell's name, hemera, in either case.
+HANDOFF_TOP ?= hemera_revision
+ifeq ($(HANDOFF_TOP),hemera)
+HANDOFF_RELEASE ?= 1.0
+HANDOFF_TOP_DIR ?= build/hemera/final
+HANDOFF_TOP_STEM ?= final
+HANDOFF_FLAT_DIR ?= $(or $(FLAT_DIR),build/flat)
+else
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_TOP_DIR ?= build/$(HANDOFF_TOP)/eco
+HANDOFF_TOP_STEM ?= eco
+HANDOFF_FLAT_DIR ?= build/flat_revision
+endif
+HANDOFF_ARGS = --signoff $(HANDOFF_SIGNOFF_DIR) --flat $(HANDOFF_FLAT_DIR) --release $(HANDOFF_RELEASE) \
+	--top-dir $(HANDOFF_TOP_DIR) --top-stem $(HANDOFF_TOP_STEM) --top-run $(HANDOFF_TOP)
 HANDOFF_FAILS_DIR = $(HANDOFF_DIR)_fails
 HANDOFF_MAKE := $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 
@@ -17,19 +33,20 @@ HANDOFF_MAKE := $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 # previous hand-off is removed first, so that a failed one leaves no older views in its place.
 handoff-inputs:
 	rm -rf $(HANDOFF_DIR)
-	python3 scripts/handoff_manifest.py inputs $(HANDOFF_PATHS)
+	python3 scripts/handoff_manifest.py inputs $(HANDOFF_ARGS)
 
 # Write the views into a staging folder, and move it in place once every file and report section is checked
 handoff: | handoff-inputs
 	rm -rf $(HANDOFF_STAGE)
 	mkdir -p $(HANDOFF_STAGE)/logs
-	python3 scripts/handoff_manifest.py collect $(HANDOFF_PATHS) --out $(HANDOFF_STAGE)
+	python3 scripts/handoff_manifest.py collect $(HANDOFF_ARGS) --out $(HANDOFF_STAGE)
 	python3 scripts/handoff_budgets.py constraints/hemera_slice/interfaces.sdc $(HANDOFF_STAGE)/hemera_slice_budgets.sdc
 	@session() { \
 		log=$(HANDOFF_STAGE)/logs/$$1.log; \
 		shift; \
 		echo "handoff: $$*, log in $$log"; \
-		if ! env HANDOFF_DIR=$(HANDOFF_STAGE) STAGE_DIR=$(HANDOFF_STAGE) "$$@" $(HANDOFF_OPENROAD) flow/handoff.tcl \
+		if ! env HANDOFF_DIR=$(HANDOFF_STAGE) STAGE_DIR=$(HANDOFF_STAGE) \
+			HANDOFF_TOP_DB=$(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STEM).odb "$$@" $(HANDOFF_OPENROAD) flow/handoff.tcl \
 			>$$log 2>&1; then \
 			tail -n 20 $$log; \
 			echo "handoff: ERROR: $$* failed, log in $$log"; \
@@ -45,7 +62,7 @@ handoff: | handoff-inputs
 			session $${level}_constraints_$$mode LEVEL=$$level VIEW=constraints MODE=$$mode; \
 		done; \
 	done
-	python3 scripts/handoff_manifest.py finish $(HANDOFF_PATHS) --out $(HANDOFF_STAGE)
+	python3 scripts/handoff_manifest.py finish $(HANDOFF_ARGS) --out $(HANDOFF_STAGE)
 	mv $(HANDOFF_STAGE) $(HANDOFF_DIR)
 	@echo "handoff: $(HANDOFF_DIR) written, files listed in $(HANDOFF_DIR)/manifest.txt"
 
@@ -53,15 +70,16 @@ handoff: | handoff-inputs
 # shift section at the slow corner is empty
 handoff-fails:
 	@rm -rf $(HANDOFF_FAILS_DIR)
-	@mkdir -p $(HANDOFF_FAILS_DIR)/signoff/hemera_slice $(HANDOFF_FAILS_DIR)/signoff/hemera $(HANDOFF_FAILS_DIR)/flat
+	@mkdir -p $(HANDOFF_FAILS_DIR)/signoff/hemera_slice $(HANDOFF_FAILS_DIR)/signoff/$(HANDOFF_TOP) \
+		$(HANDOFF_FAILS_DIR)/flat
 	@ln -s $(abspath $(HANDOFF_SIGNOFF_DIR))/hemera_slice/layout $(HANDOFF_FAILS_DIR)/signoff/hemera_slice/layout
 	@ln -s $(abspath $(HANDOFF_SIGNOFF_DIR))/hemera_slice/parasitics $(HANDOFF_FAILS_DIR)/signoff/hemera_slice/parasitics
-	@ln -s $(abspath $(HANDOFF_SIGNOFF_DIR))/hemera/layout $(HANDOFF_FAILS_DIR)/signoff/hemera/layout
+	@ln -s $(abspath $(HANDOFF_SIGNOFF_DIR))/$(HANDOFF_TOP)/layout $(HANDOFF_FAILS_DIR)/signoff/$(HANDOFF_TOP)/layout
 	@echo "handoff-fails: hand-off without the top's parasitics, log in $(HANDOFF_FAILS_DIR)/no_parasitics.log"
 	@if $(HANDOFF_MAKE) handoff HANDOFF_SIGNOFF_DIR=$(HANDOFF_FAILS_DIR)/signoff \
 		HANDOFF_DIR=$(HANDOFF_FAILS_DIR)/no_parasitics >$(HANDOFF_FAILS_DIR)/no_parasitics.log 2>&1; then \
 		echo "handoff-fails: the hand-off passed without the top's parasitics"; exit 1; fi
-	@grep "ERROR: missing sign-off parasitics folder $(HANDOFF_FAILS_DIR)/signoff/hemera/parasitics" \
+	@grep "ERROR: missing sign-off parasitics folder $(HANDOFF_FAILS_DIR)/signoff/$(HANDOFF_TOP)/parasitics" \
 		$(HANDOFF_FAILS_DIR)/no_parasitics.log
 	@cp -r $(HANDOFF_FLAT_DIR)/timing $(HANDOFF_FLAT_DIR)/clock $(HANDOFF_FAILS_DIR)/flat
 	@: >$(HANDOFF_FAILS_DIR)/flat/clock/shift_slow/table_insertion.txt

@@ -3,8 +3,14 @@
 source flow/common.tcl
 set view $::env(VIEW)
 set out_dir $::env(HANDOFF_DIR)
-read_db build/$level/final/final.odb
-puts "handoff: $level $view view from build/$level/final/final.odb"
+
+# Read the slice's final database, or the top's that the hand-off names
+set database build/$level/final/final.odb
+if {$level eq "hemera"} {
+    set database $::env(HANDOFF_TOP_DB)
+}
+read_db $database
+puts "handoff: $level $view view from $database"
 
 # Time the top's slices with the slice's views of this hand-off
 # These come from sign-off's parasitics, so the views of both levels rest on one extraction.

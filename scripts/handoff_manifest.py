@@ -100,6 +100,12 @@ def spef_design(path):
     return None
 
 
+def sources(args):
+    """Database folder, file stem and sign-off run of each level."""
+    return {"hemera_slice": ("build/hemera_slice/final", "final", "hemera_slice"),
+            "hemera": (args.top_dir, args.top_stem, args.top_run)}
+
+
 # Flat reports
 
 def check_table(path, pattern, faults):
@@ -129,7 +135,7 @@ def check_rows(path, rows, keys, section, faults):
         faults.add(f"{path} lacks {section} for {len(missing)} of {len(keys)}: {', '.join(missing[:4])}")
 
 
-def check_sources(log, signoff, corner, faults):
+def check_sources(log, args, corner, faults):
     """Fail unless a flat run read sign-off's netlists and parasitics of the same corner."""
     text = read(log)
     for role, level in (("top", "hemera"), ("slice", "hemera_slice")):
@@ -137,14 +143,15 @@ def check_sources(log, signoff, corner, faults):
         if not found:
             faults.add(f"{log} names no {role} netlist and parasitics")
             continue
-        expected = (os.path.join(signoff, level, "layout", "final.v"),
-                    os.path.join(signoff, level, "parasitics", f"{CORNERS[corner]}.spef"))
+        run = sources(args)[level][2]
+        expected = (os.path.join(args.signoff, run, "layout", "final.v"),
+                    os.path.join(args.signoff, run, "parasitics", f"{CORNERS[corner]}.spef"))
         for used, wanted in zip(found.groups(), expected):
             if os.path.realpath(used) != os.path.realpath(wanted):
                 faults.add(f"{log} read {used}, not {wanted}")
 
 
-def check_flat(root, signoff, faults):
+def check_flat(root, args, faults):
     timing = os.path.join(root, "timing")
     clock = os.path.join(root, "clock")
     for folder, label in ((timing, "flat_timing"), (clock, "flat_clock")):
@@ -160,7 +167,7 @@ def check_flat(root, signoff, faults):
                     present(os.path.join(folder, run, name), faults)
             log = os.path.join(folder, run, "run.log")
             if os.path.isfile(log):
-                check_sources(log, signoff, corner, faults)
+                check_sources(log, args, corner, faults)
 
         # Setup and hold of the whole design, the broadcast and the echo stream
         path = os.path.join(timing, run, "table_timing.txt")
@@ -194,18 +201,18 @@ def check_flat(root, signoff, faults):
 def check_inputs(args):
     faults = Faults()
     for level in LEVELS:
-        print(f"handoff: checking the inputs of {level}")
-        final = f"build/{level}/final"
-        stamp_names(f"{final}/gds.stamp", f"{final}/final.stamp", faults)
-        present(f"{final}/final.odb", faults)
-        present(f"{final}/final.gds", faults)
+        folder, stem, run = sources(args)[level]
+        print(f"handoff: checking the inputs of {level} from {folder}/{stem}.* and sign-off run {run}")
+        stamp_names(f"{folder}/gds.stamp", f"{folder}/{stem}.stamp", faults)
+        present(f"{folder}/{stem}.odb", faults)
+        present(f"{folder}/{stem}.gds", faults)
 
         # Sign-off's parasitics belong to this database only if sign-off read this database
-        layout = os.path.join(args.signoff, level, "layout", "final.odb")
-        database = f"{final}/final.odb"
+        layout = os.path.join(args.signoff, run, "layout", "final.odb")
+        database = f"{folder}/{stem}.odb"
         if present(layout, faults) and os.path.isfile(database) and md5(layout) != md5(database):
-            faults.add(f"{layout} differs from {final}/final.odb, so sign-off's parasitics are of another database")
-        parasitics = os.path.join(args.signoff, level, "parasitics")
+            faults.add(f"{layout} differs from {database}, so sign-off's parasitics are of another database")
+        parasitics = os.path.join(args.signoff, run, "parasitics")
         if not os.path.isdir(parasitics):
             faults.add(f"missing sign-off parasitics folder {parasitics}")
         for corner, name in CORNERS.items():
@@ -214,7 +221,7 @@ def check_inputs(args):
                 faults.add(f"{spef} holds no parasitics of {level}")
 
     print(f"handoff: checking the flat reports in {args.flat}")
-    check_flat(args.flat, args.signoff, faults)
+    check_flat(args.flat, args, faults)
     faults.end("inputs")
 
 
@@ -228,10 +235,11 @@ def copy(source, target):
 
 def collect(args):
     for level in LEVELS:
+        folder, stem, run = sources(args)[level]
         for suffix in ("odb", "gds"):
-            copy(f"build/{level}/final/final.{suffix}", os.path.join(args.out, f"{level}.{suffix}"))
+            copy(f"{folder}/{stem}.{suffix}", os.path.join(args.out, f"{level}.{suffix}"))
         for corner, name in CORNERS.items():
-            copy(os.path.join(args.signoff, level, "parasitics", f"{name}.spef"),
+            copy(os.path.join(args.signoff, run, "parasitics", f"{name}.spef"),
                  os.path.join(args.out, f"{level}_{corner}.spef"))
     for kind, files in (("timing", TIMING_FILES), ("clock", CLOCK_FILES)):
         copy(os.path.join(args.flat, kind, "summary.txt"), os.path.join(args.out, "flat", kind, "summary.txt"))
@@ -318,20 +326,21 @@ def expected_files(args):
     files = {}
     session = "make handoff, flow/handoff.tcl {view} view of {level}{detail}, log logs/{log}.log"
     for level in LEVELS:
-        final = f"build/{level}/final"
-        files[f"{level}.odb"] = f"copy of {final}/final.odb, final stage of {stamp(final + '/final.odb')}"
-        files[f"{level}.gds"] = f"copy of {final}/final.gds, gds stage of {stamp(final + '/final.gds')}"
+        folder, stem, run = sources(args)[level]
+        database = f"{folder}/{stem}"
+        files[f"{level}.odb"] = f"copy of {database}.odb, {stem} stage of {stamp(database + '.odb')}"
+        files[f"{level}.gds"] = f"copy of {database}.gds, gds stage of {stamp(database + '.gds')}"
         for name in (f"{level}.lef", f"{level}.v", f"{level}.pg.v"):
             files[name] = session.format(view="layout", level=level, detail="", log=f"{level}_layout")
         files[f"logs/{level}_layout.log"] = "make handoff, log of the layout view"
-        report = os.path.join(args.signoff, level, "report.json")
+        report = os.path.join(args.signoff, run, "report.json")
         verdict = "unknown"
         if os.path.isfile(report):
             with open(report) as handle:
                 verdict = json.load(handle).get("verdict", verdict)
         for corner, name in CORNERS.items():
-            spef = os.path.join(args.signoff, level, "parasitics", f"{name}.spef")
-            files[f"{level}_{corner}.spef"] = (f"copy of {spef}, sign-off run {args.signoff}/{level} of "
+            spef = os.path.join(args.signoff, run, "parasitics", f"{name}.spef")
+            files[f"{level}_{corner}.spef"] = (f"copy of {spef}, sign-off run {args.signoff}/{run} of "
                                                f"{stamp(spef)}, verdict {verdict}")
             files[f"{level}_{corner}.lib"] = session.format(view="liberty", level=level, detail=f" at {corner}",
                                                             log=f"{level}_liberty_{corner}")
@@ -377,13 +386,14 @@ def finish(args):
 
     # Copies equal to their sources
     for level in LEVELS:
+        folder, stem, run = sources(args)[level]
         for suffix in ("odb", "gds"):
-            source = f"build/{level}/final/final.{suffix}"
+            source = f"{folder}/{stem}.{suffix}"
             target = os.path.join(out, f"{level}.{suffix}")
             if os.path.isfile(target) and md5(target) != md5(source):
                 faults.add(f"{target} differs from {source}")
         for corner, name in CORNERS.items():
-            source = os.path.join(args.signoff, level, "parasitics", f"{name}.spef")
+            source = os.path.join(args.signoff, run, "parasitics", f"{name}.spef")
             target = os.path.join(out, f"{level}_{corner}.spef")
             if os.path.isfile(target) and md5(target) != md5(source):
                 faults.add(f"{target} differs from {source}")
@@ -411,13 +421,16 @@ def finish(args):
         check_budgets(budgets, pins["hemera_slice"], faults)
 
     # Report sections
-    check_flat(os.path.join(out, "flat"), args.signoff, faults)
+    check_flat(os.path.join(out, "flat"), args, faults)
     faults.end("hand-off")
 
     # Write the manifest
     width = max(len(name) for name in files)
-    lines = ["HEMERA-RTS hand-off manifest", f"commit {commit()}",
-             f"written {time.strftime('%Y-%m-%d %H:%M')} by scripts/handoff_manifest.py for make handoff", ""]
+    lines = ["HEMERA-RTS hand-off manifest", f"release {args.release}", f"commit {commit()}"]
+    for level, role in (("hemera", "top"), ("hemera_slice", "slice")):
+        folder, stem, run = sources(args)[level]
+        lines.append(f"{role} {level} from {folder}/{stem}.*, sign-off run {run}")
+    lines += [f"written {time.strftime('%Y-%m-%d %H:%M')} by scripts/handoff_manifest.py for make handoff", ""]
     for kind in ("timing", "clock"):
         lines.append("flat " + read(os.path.join(out, "flat", kind, "summary.txt")).split("\n")[0].split("_", 1)[1])
     lines += ["", f"{'file':<{width}}  {'bytes':>10}  {'md5':<32}  made by"]
@@ -434,6 +447,10 @@ def main():
     parser.add_argument("step", choices=["inputs", "collect", "finish"])
     parser.add_argument("--signoff", default="build/signoff", help="sign-off run folders, one a level")
     parser.add_argument("--flat", default="build/flat", help="flat timing and clock reports")
+    parser.add_argument("--release", default="1.0", help="release that the top's database belongs to")
+    parser.add_argument("--top-dir", default="build/hemera/final", help="folder of the top's database")
+    parser.add_argument("--top-stem", default="final", help="name of the top's database files without suffix")
+    parser.add_argument("--top-run", default="hemera", help="sign-off run of the top's database")
     parser.add_argument("--out", help="hand-off folder being written")
     args = parser.parse_args()
     if args.step != "inputs" and not args.out:
