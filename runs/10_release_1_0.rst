@@ -259,3 +259,114 @@ What failed or went unchecked
 - The review of the bank-row groups and the SRAM and port balance (design
   review, C8 to C10) was made from the floorplan page before this run's
   figures existed.
+
+Targets and results
+-------------------
+
+The README of release 1.0 gave these figures, from the release run above:
+sign-off's recorded runs of both levels and the own checks on the same
+databases and on sign-off's extraction of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target (the specification's)
+     - limit
+     - measured
+     - source
+   * - core clock, slice, every mode and corner
+     - 10 ns
+     - setup +0.463 ns (slow), hold +0.035 ns (fast)
+     - slice sign-off
+   * - core clock, top, every mode and corner
+     - 10 ns
+     - setup +0.474 ns (slow), hold +0.072 ns (fast)
+     - top sign-off
+   * - core clock, flat, both modes, slow and fast
+     - 10 ns
+     - setup +0.323 ns, echo stream +1.035 ns, broadcast +6.093 ns; hold +0.097 ns slow, +0.026 ns fast
+     - ``make flat-timing``
+   * - pulse period, 4,096 scatterers
+     - 4,400 cycles
+     - 4,120 cycles
+     - bench ``workload``, both levels
+   * - first echo after its motion word
+     - 4,400 cycles
+     - 4,220 cycles
+     - bench ``workload``, both levels
+   * - clock insertion, any flop or SRAM
+     - 5.1 ns
+     - 2.789 ns at the latest (slices' flops), slow corner
+     - ``make flat-clock``
+   * - skew inside each slice, SRAM pins included
+     - 0.8 ns
+     - 0.685 ns slow, 0.289 ns fast
+     - ``make flat-clock``
+   * - skew inside the top, SRAM pins included
+     - 0.8 ns
+     - 0.639 ns slow, 0.269 ns fast
+     - ``make flat-clock``
+   * - top port registers
+     - 2.0 ns (plan)
+     - load 1.860 ns, motion 1.890 ns, echo 1.782 ns, slow
+     - ``make flat-clock``
+   * - port skew at port registers
+     - 0.5 ns (sign-off)
+     - top 0.128 ns, slice 0.135 ns
+     - sign-off ``clocks``
+   * - clock slew
+     - 150 ps (sign-off, typical)
+     - top 56.2 ps, slice 83.8 ps
+     - sign-off ``clocks``
+   * - hold buffers
+     - under 10% of cell area
+     - slice 1.64%, top 3.19%, flat 1.95%
+     - ``make hold-buffers``
+   * - flat utilization
+     - 52% at the start
+     - 52.0% sized; 54.67% routed, every cell of the final databases
+     - floorplan check, ``make flat-utilization``
+   * - outline
+     - 52% starting utilization within 1%
+     - top 3,258.24 x 2,328.48 um (7,586,747 um²), slice 2,090.88 x 540.54 um (1,130,204 um²), 30.24 um channels
+     - sign-off ``goals`` and ``size``
+   * - layers
+     - slice to Metal5 with its grid on TopMetal1, top to TopMetal1 with TopMetal2 power
+     - as built; sign-off ``routing`` passes at both levels
+     - sign-off
+   * - TopMetal2 spacing
+     - 5 um beside lines over 5 um wide for over 50 um
+     - 0 violations, 47 pairs at exactly 5.000 um
+     - ``make tm2-spacing``
+   * - static IR drop
+     - 3% a rail, 1.5% a level
+     - slice 0.046%, top 0.110%
+     - sign-off ``ir``
+   * - power, sustained workload
+     - none given
+     - slice 13.94 mW; top 78.54 mW with its four slices at their own runs' figure, of which 22.79 mW in the top's own cells and SRAMs; flat 78.54 mW
+     - sign-off ``power``
+   * - DRC and LVS
+     - clean
+     - clean at both levels
+     - sign-off ``drc``, ``lvs``
+   * - antennas
+     - kit rule
+     - slice and top pass; the stricter deck of the sign-off guide, run once by hand on the top's checked GDS, finds one gate at a ratio of 200.5 against 200, within the 220 that the guide lets stand
+     - sign-off ``antenna``
+   * - scan chains
+     - every chain shifts
+     - 10 of 10 chains of the flat top, 2 of 2 of the slice
+     - ``make scan-shift``
+   * - no unknown control output after reset
+     - four-state
+     - met at both levels (RTL)
+     - ``make four-state``
+   * - mutants caught
+     - 26 of 30, 14 of 20 in control
+     - slice 90% and 95%, top 96.7% and 95%
+     - sign-off ``mutants``
+   * - line and branch coverage
+     - 90%
+     - slice 99.8% and 99.5%, top 99.9% and 99.1%
+     - sign-off ``coverage``

@@ -256,6 +256,24 @@ without the SRAMs and the slices.
      - 0
      - DRC and LVS clean
      - 366,830
+   * - release 1.1 ECO, ``next_index[2]`` read as stored
+     - top, ECO
+     - ECO stage's extraction; sign-off failed ``equiv``, ``rtl``, ``gatesim``
+     - +0.126
+     - 0
+     - +0.050
+     - 0
+     - 0 routing violations
+     - not taken
+   * - release 1.1
+     - top, ECO
+     - sign-off
+     - +0.474
+     - 0
+     - +0.072
+     - 0
+     - DRC and LVS clean
+     - 373,917
 
 The area of the first two placements is the synthesis estimate of the cells
 as the floorplan holds them. The records behind these rows are the pages on
@@ -263,7 +281,7 @@ the choice of taps per cycle, on placed timing, on the slice's first clock
 tree and routing, on the read-add loop and the slice's first pass to GDS, and
 on the top's tree and routing, on the first full sign-off, on the top's
 clock tree as planned trunks, on the second full sign-off, on the release
-run and on release 1.0 in this folder. The slice of the release is the slice of the first
+run, on release 1.0 and on release 1.1 in this folder. The slice of the release is the slice of the first
 release candidate: rebuilt after the clock stage's change, it gave the same
 database byte for byte.
 
@@ -295,5 +313,15 @@ The bench runs of the same period:
    * - ``signoff --only coverage``, slice and top
      - ``e8fb0d0``
      - lines 99.8% and 99.9%, branches 99.5% and 99.1%
+     -
+     -
+   * - ``signoff --only design,bench``, release 1.1 (patched RTL and bench)
+     - ``6d4d9e6``
+     - 12 of 12 runs pass, 21 s together
+     - 4,120
+     - 4,220
+   * - ``signoff --only mutants,coverage``, release 1.1
+     - ``6d4d9e6``
+     - 29/30 and 19/20; lines 99.9%, branches 99.1%
      -
      -

@@ -14,6 +14,21 @@ hemera,setup_slack_ns,0.474316
 hemera,synth_cells,17919
 hemera,timed_endpoints,12339
 hemera,wire_length_um,1.6765e+06
+hemera_revision,bench_echo_latency_cycles,4220
+hemera_revision,bench_pulse_cycles,4120
+hemera_revision,cell_area_um2,373917
+hemera_revision,core_area_um2,7.1674e+06
+hemera_revision,die_area_um2,7.58675e+06
+hemera_revision,excepted_endpoints,1442
+hemera_revision,exceptions,10
+hemera_revision,hold_slack_ns,0.072439
+hemera_revision,max_delays_ns,10
+hemera_revision,period_ns,10
+hemera_revision,power_mw,78.5416
+hemera_revision,setup_slack_ns,0.474293
+hemera_revision,synth_cells,17980
+hemera_revision,timed_endpoints,12339
+hemera_revision,wire_length_um,1.67868e+06
 hemera_slice,bench_echo_latency_cycles,4220
 hemera_slice,bench_pulse_cycles,4120
 hemera_slice,cell_area_um2,366830
