@@ -226,6 +226,16 @@ minutes, beside the release run's flow::
 The own checks on it (``make own-checks-revision``) all passed, with the
 figures of the README's table.
 
+The release bars on the same database, ``signoff run
+signoff/hemera_revision.toml -j 4 --release``, with the figures of that
+recorded run in ``runs/signoff.csv``, passed in 43 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 271 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hemera_revision: 32 passed; not applicable: rebuilt, faults
+
 Release run
 -----------
 
