@@ -240,8 +240,69 @@ Release run
 -----------
 
 ``make release THREADS=8`` on a fresh clone of ``903a4d8``, with ``build/``
-a link to an empty folder, started at 03:04. Its results are added here as
-they come.
+a link to an empty folder, ran its ``make signoff`` part to the end in 3
+hours 3 minutes, beside the working folder's runs above and CI's run. The
+clone had no locked files beside it when it started, so the slice's and the
+top's sign-off found no lock to compare (``lock`` not applicable); they
+were beside it from the ECO's sign-off on, whose ``lock`` passed. Its
+release runs were still running when the work was landed, so the release
+bars of release 1.1 are those of the working folder's run above, on an ECO
+database whose DEF is equal, byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - slice flow, synthesis to abstract
+     - 22 minutes
+   * - slice sign-off, recorded, ``-j 6``, beside the top's flow
+     - 24 minutes
+   * - top flow of release 1.0, synthesis to GDS (clock tree 407 s, global
+       route 233 s, detailed route 1,194 s, ECO 1,145 s)
+     - 55 minutes
+   * - top sign-off of release 1.0, recorded, beside the ECO's build
+     - 50 minutes
+   * - ECO of release 1.1: patched sources, synthesis 33 s, ECO stage
+       678 s, GDS 10 s
+     - 12 minutes
+   * - ECO's sign-off, recorded, ``-j 6``, beside the own checks of release
+       1.0
+     - 46 minutes
+   * - own checks of release 1.1
+     - 6 minutes
+   * - hand-off views of release 1.1, 73 files and the manifest
+     - 2 minutes
+
+The recorded runs::
+
+    SIGNOFF PASS hemera_slice: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS hemera: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+    SIGNOFF PASS hemera_revision: 31 passed; not applicable: rebuilt, faults, record
+
+They rewrote ``runs/signoff.csv`` to the committed file, byte for byte, and
+the figures of ``hemera_revision`` equal those of the working folder's run:
+setup +0.474293 ns, hold +0.072439 ns, cells_added 18, cells_moved 0,
+nets_rerouted 62, clock slew 56.5 ps, port skew 0.128 ns, IR drop 0.110%,
+power 78.54 mW. Every own check passed on both releases::
+
+    scan_shift: 10 of 10 chains shift correctly, 207 s
+    flat_timing: PASS
+    flat_clock: PASS
+    hold_buffers: PASS, every figure under 10% of the cell area
+    tm2_spacing: PASS
+    four_state: PASS hemera in 1 s
+    handoff: build/handoff written, files listed in build/handoff/manifest.txt
+
+The manifest's head::
+
+    release 1.1
+    commit 903a4d88acb5b01523af82ade1cb88a52e3362a5-dirty
+    top hemera from build/hemera_revision/eco/eco.*, sign-off run hemera_revision
+    slice hemera_slice from build/hemera_slice/final/final.*, sign-off run hemera_slice
+
+The commit is marked dirty for ``runs/signoff.csv``, which the recorded
+runs rewrite.
 
 What was not checked
 --------------------
@@ -249,8 +310,11 @@ What was not checked
 - The fingerprint of the release run's database of ``d84b719`` was not
   recorded, so the start is compared with a rebuild of the same flow, which
   reproduced that release's recorded sign-off figures.
-- The stricter antenna deck of the sign-off guide was not run on the ECO's
-  GDS.
+- The stricter antenna deck of the sign-off guide, started by hand on the
+  ECO's checked GDS, was stopped by its 90-minute limit while it evaluated
+  rule Ant.i. Until then it had reported only the gate at (138, 1,896) um
+  that release 1.0's run found, 900 um from the ECO's cells; the rules after
+  Ant.h were not evaluated.
 - The bench's ``revision`` run borrows the pulses of the ``ring_reset``
   case, since a patch to ``tb/`` cannot add a case folder.
 - The mutant draw on the patched RTL placed no mutant in the REVISION logic.

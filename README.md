@@ -22,12 +22,16 @@ to the released database without moving any of its cells. The slices are
 release 1.0's. The run record Release 1.1 gives the patch, the ECO's cells
 and nets, and the release run.
 
-**Release 1.1 is signed off.** `signoff run signoff/hemera_revision.toml`
-gives SIGNOFF PASS on the ECO's database (31 passed), with the limits of
-release 1.0 and the ECO's own goals, and every own check passes on it. The
-figures below come from that run and from the own checks on the same
-database, built in a working folder from commit `13989a3`; the fresh clone's
-`make release` of `903a4d8` rebuilt the same ECO database, byte for byte.
+**Release 1.1 is signed off.** One `make signoff`, run as part of `make
+release THREADS=8` on a fresh clone of `903a4d8` with an empty `build/`,
+gave SIGNOFF PASS at `hemera_slice`, at `hemera` (release 1.0) and at
+`hemera_revision` (release 1.1, with the limits of release 1.0 and the ECO's
+own goals), passed every own check on both releases and wrote the 1.1
+hand-off views, in 3 hours. The release bars of `hemera_revision`
+(`--release`) passed on the same ECO database built in a working folder,
+whose DEF is equal to the release run's byte for byte; the release run's own
+release bars had not ended when this was written. Every figure below comes
+from that `make signoff`, and equals the working folder's.
 
 <img src="runs/hemera_revision_eco.png" width="160" alt="ECO cells and nets of release 1.1, highlighted over the placed cells">
 
@@ -87,8 +91,9 @@ Open, with no check failing on them:
   plan's estimate of 15,000, so the die is about 8% larger than planned.
 - The aspect refinement is within 1.5 LSB of exact trigonometry, not the 1 LSB
   that the plan's review expected.
-- The strict antenna deck's one gate at 200.5 (release 1.0) stands; that deck
-  was not run on release 1.1's GDS.
+- The strict antenna deck's one gate at 200.5 (release 1.0) stands. Run by
+  hand on release 1.1's GDS, the deck was stopped by its 90-minute limit
+  before its last rules, having found only that gate.
 - The ECO's start is compared by fingerprint with this project's rebuild of
   release 1.0, which gave release 1.0's recorded sign-off figures; the
   release run of `d84b719` recorded no fingerprint.
