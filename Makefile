@@ -246,55 +246,70 @@ checks-fail:
 	CHECK_SLICE_DB=$(CHECK_SLICE_DB) CHECK_TOP_DB=$(CHECK_TOP_DB) CHECK_TOP_GDS=$(CHECK_TOP_GDS) \
 		CHECK_PYTHON=$(CHECK_PYTHON) CHECK_OPENROAD="$(CHECK_OPENROAD)" CHECK_DIR=$(CHECK_DIR) scripts/checks_fail.sh
 
-# Full rebuild and sign-off of both levels and of the release 1.1 ECO, hours long and outside CI
+# Full rebuild and sign-off of release 1.0 at both levels, of release 1.1's functional ECO and of release 1.2's metal
+# ECO, hours long and outside CI
 # The slice is built first, because the top takes its views and its GDS. The slice's sign-off runs beside the top's
-# flow, on SIGNOFF_JOBS cores, and ends before the top's sign-off, which reads its verdict. The ECO on the top's final
-# database is built beside the top's sign-off, and its own sign-off runs beside the own checks of release 1.0. Each
-# recorded run writes its figures to runs/signoff.csv, one at a time. Every step after the builds runs even when one
-# before it fails, and the target fails at the end if any did.
+# flow, on SIGNOFF_JOBS cores, and ends before the top's sign-off, which reads its verdict. Both ECOs are built one
+# after the other beside the top's sign-off, and their sign-offs run side by side beside the own checks of release 1.0.
+# Each recorded run writes its figures to runs/signoff.csv. Every step after the builds runs even when one before it
+# fails, and the target fails at the end if any did. With RELEASE_RUNS=1 (make release), the release bars of the two
+# levels that release 1.2 hands off, hemera_slice and hemera_metal, run as soon as each level's recorded run has
+# ended, into build/release/; the target then waits for them too. Release 1.0's and 1.1's release runs stand as
+# recorded in their run records.
 SIGNOFF_JOBS ?= 6
+TOP_SIGNOFF_JOBS ?= 8
+RELEASE_RUNS ?=
 .PHONY: signoff release own-checks
 signoff:
 	status=0; \
 	$(MAKE) gds routed-image LEVEL=hemera_slice || exit 1; \
-	mkdir -p build/signoff; \
+	mkdir -p build/signoff build/release; \
 	signoff run signoff/hemera_slice.toml -j $(SIGNOFF_JOBS) --record >build/signoff/hemera_slice.log 2>&1 & \
 	slice=$$!; \
 	$(MAKE) abstract gds routed-image LEVEL=hemera || built=1; \
 	wait $$slice || status=1; \
 	tail -n 3 build/signoff/hemera_slice.log; \
 	[ -z "$$built" ] || exit 1; \
-	$(MAKE) revision-gds revision-image >build/signoff/hemera_revision_build.log 2>&1 & \
-	revision=$$!; \
-	signoff run signoff/hemera.toml --record || status=1; \
-	if ! wait $$revision; then tail -n 20 build/signoff/hemera_revision_build.log; exit 1; fi; \
+	if [ -n "$(RELEASE_RUNS)" ]; then \
+		signoff run signoff/hemera_slice.toml -j $(SIGNOFF_JOBS) --release --out build/release/hemera_slice \
+			>build/release/hemera_slice.log 2>&1 & \
+		slice_release=$$!; \
+	fi; \
+	$(MAKE) revision-gds revision-image metal-gds metal-image metal-masks >build/signoff/eco_build.log 2>&1 & \
+	ecos=$$!; \
+	signoff run signoff/hemera.toml -j $(TOP_SIGNOFF_JOBS) --record || status=1; \
+	if ! wait $$ecos; then tail -n 20 build/signoff/eco_build.log; exit 1; fi; \
 	signoff run signoff/hemera_revision.toml -j $(SIGNOFF_JOBS) --record >build/signoff/hemera_revision.log 2>&1 & \
 	revision=$$!; \
+	signoff run signoff/hemera_metal.toml -j $(SIGNOFF_JOBS) --record >build/signoff/hemera_metal.log 2>&1 & \
+	metal=$$!; \
 	$(MAKE) own-checks || status=1; \
+	wait $$metal || status=1; \
+	tail -n 3 build/signoff/hemera_metal.log; \
+	if [ -n "$(RELEASE_RUNS)" ]; then \
+		signoff run signoff/hemera_metal.toml -j $(SIGNOFF_JOBS) --release --out build/release/hemera_metal \
+			>build/release/hemera_metal.log 2>&1 & \
+		metal_release=$$!; \
+	fi; \
 	wait $$revision || status=1; \
 	tail -n 3 build/signoff/hemera_revision.log; \
 	$(MAKE) own-checks-revision || status=1; \
+	$(MAKE) own-checks-metal || status=1; \
 	$(MAKE) handoff || status=1; \
+	if [ -n "$(RELEASE_RUNS)" ]; then \
+		wait $$slice_release || status=1; \
+		tail -n 3 build/release/hemera_slice.log; \
+		wait $$metal_release || status=1; \
+		tail -n 3 build/release/hemera_metal.log; \
+	fi; \
 	exit $$status
 
-# Release runs: sign-off's release bars at both levels and on the ECO, after the recorded runs of make signoff
-# A release run compares its figures with runs/signoff.csv and may not write them, so it follows the recorded runs.
-# Its reports go to build/release/, and the recorded runs' folders, which the top's run and the hand-off read, stay.
-release: signoff
-	status=0; \
-	mkdir -p build/release; \
-	signoff run signoff/hemera_slice.toml -j $(SIGNOFF_JOBS) --release --out build/release/hemera_slice \
-		>build/release/hemera_slice.log 2>&1 & \
-	slice=$$!; \
-	signoff run signoff/hemera_revision.toml -j $(SIGNOFF_JOBS) --release --out build/release/hemera_revision \
-		>build/release/hemera_revision.log 2>&1 & \
-	revision=$$!; \
-	signoff run signoff/hemera.toml --release --out build/release/hemera || status=1; \
-	wait $$slice || status=1; \
-	tail -n 3 build/release/hemera_slice.log; \
-	wait $$revision || status=1; \
-	tail -n 3 build/release/hemera_revision.log; \
-	exit $$status
+# Release runs: make signoff with the release bars of hemera_slice and hemera_metal
+# A release run compares its figures with runs/signoff.csv and may not write them, so each follows its level's
+# recorded run. Its reports go to build/release/, and the recorded runs' folders, which the top's runs and the
+# hand-off read, stay.
+release:
+	$(MAKE) signoff RELEASE_RUNS=1
 
 # Own checks on the final databases and on sign-off's extracted views
 own-checks:
@@ -352,3 +367,4 @@ flat-fails:
 
 include flow/handoff.mk
 include flow/revision.mk
+include flow/metal.mk

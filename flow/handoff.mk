@@ -7,19 +7,25 @@ HANDOFF_OPENROAD := openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -ex
 HANDOFF_STAGE = $(HANDOFF_DIR).partial
 
 # Top of the hand-off, named by its sign-off run
-# The default is release 1.1 from the ECO's database, and HANDOFF_TOP=hemera gives release 1.0 from the released
-# final database. The top's files keep the cell's name, hemera, in either case.
-HANDOFF_TOP ?= hemera_revision
+# The default is release 1.2 from the metal ECO's database. HANDOFF_TOP=hemera_revision gives release 1.1 from the
+# functional ECO's database, and HANDOFF_TOP=hemera release 1.0 from the released final database. The top's files keep
+# the cell's name, hemera, in every case.
+HANDOFF_TOP ?= hemera_metal
 ifeq ($(HANDOFF_TOP),hemera)
 HANDOFF_RELEASE ?= 1.0
 HANDOFF_TOP_DIR ?= build/hemera/final
 HANDOFF_TOP_STEM ?= final
 HANDOFF_FLAT_DIR ?= $(or $(FLAT_DIR),build/flat)
-else
+else ifeq ($(HANDOFF_TOP),hemera_revision)
 HANDOFF_RELEASE ?= 1.1
 HANDOFF_TOP_DIR ?= build/$(HANDOFF_TOP)/eco
 HANDOFF_TOP_STEM ?= eco
 HANDOFF_FLAT_DIR ?= build/flat_revision
+else
+HANDOFF_RELEASE ?= 1.2
+HANDOFF_TOP_DIR ?= build/$(HANDOFF_TOP)/eco
+HANDOFF_TOP_STEM ?= eco
+HANDOFF_FLAT_DIR ?= build/flat_metal
 endif
 HANDOFF_ARGS = --signoff $(HANDOFF_SIGNOFF_DIR) --flat $(HANDOFF_FLAT_DIR) --release $(HANDOFF_RELEASE) \
 	--top-dir $(HANDOFF_TOP_DIR) --top-stem $(HANDOFF_TOP_STEM) --top-run $(HANDOFF_TOP)

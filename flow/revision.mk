@@ -59,24 +59,27 @@ runs/hemera_revision_eco.png: $(REVISION_DIR)/eco/eco.odb FORCE
 	@echo "image: $@, $$(stat -c %s $@) bytes"
 
 # Own checks on the ECO's database, on sign-off's extraction of it, and on the patched RTL
+# Arguments: the ECO's build folder, its sign-off run, the checks' folder, the flat reports' folder and the four-state
+# target. Every check runs, and the recipe fails at the end if any did.
+define eco_own_checks
+	status=0; \
+	$(MAKE) scan-shift LEVEL=hemera NETLIST=$(1)/eco/eco.v SCAN_SHIFT_DIR=$(1)/scan_shift || status=1; \
+	for check in flat-timing flat-clock; do \
+		$(MAKE) $$check FLAT_TOP_NETLIST=$(2)/layout/final.v FLAT_TOP_PARASITICS=$(2)/parasitics \
+			FLAT_TOP_TIMING=$(2)/timing FLAT_DIR=$(4) || status=1; \
+	done; \
+	for check in hold-buffers flat-utilization tm2-spacing; do \
+		$(MAKE) $$check CHECK_TOP_DB=$(1)/eco/eco.odb CHECK_TOP_GDS=$(1)/eco/eco.gds CHECK_DIR=$(3) || status=1; \
+	done; \
+	$(MAKE) $(5) || status=1; \
+	exit $$status
+endef
+
 REVISION_SIGNOFF := build/signoff/hemera_revision
 REVISION_CHECKS := build/checks_revision
 .PHONY: own-checks-revision
 own-checks-revision: $(REVISION_DIR)/src/patched.txt
-	status=0; \
-	$(MAKE) scan-shift LEVEL=hemera NETLIST=$(REVISION_DIR)/eco/eco.v SCAN_SHIFT_DIR=$(REVISION_DIR)/scan_shift \
-		|| status=1; \
-	for check in flat-timing flat-clock; do \
-		$(MAKE) $$check FLAT_TOP_NETLIST=$(REVISION_SIGNOFF)/layout/final.v \
-			FLAT_TOP_PARASITICS=$(REVISION_SIGNOFF)/parasitics FLAT_TOP_TIMING=$(REVISION_SIGNOFF)/timing \
-			FLAT_DIR=build/flat_revision || status=1; \
-	done; \
-	for check in hold-buffers flat-utilization tm2-spacing; do \
-		$(MAKE) $$check CHECK_TOP_DB=$(REVISION_DIR)/eco/eco.odb CHECK_TOP_GDS=$(REVISION_DIR)/eco/eco.gds \
-			CHECK_DIR=$(REVISION_CHECKS) || status=1; \
-	done; \
-	$(MAKE) four-state-revision || status=1; \
-	exit $$status
+	$(call eco_own_checks,$(REVISION_DIR),$(REVISION_SIGNOFF),$(REVISION_CHECKS),build/flat_revision,four-state-revision)
 
 # Four-state reset simulation of the patched RTL
 .PHONY: four-state-revision

@@ -51,18 +51,20 @@ tally floorplan_hemera $?
 wait "$function_job"
 tally function_hemera $?
 
-# Check the release 1.1 patch's function on a patched copy of the RTL and bench, beside the four-state simulation
-step revision_sources make revision-sources
-tally revision_sources $?
-step function_hemera_revision signoff run signoff/hemera_revision.toml --only lock,design,bench,coverage,mutants \
-    -j 6 --out build/signoff/ci_function_hemera_revision &
+# Check the function of the release 1.2 patches on a patched copy of the RTL and bench, beside the four-state
+# simulation. Release 1.1's patched copy differs from it by the REVISION byte and the bench's expected byte, and its
+# function checks run in make signoff.
+step metal_sources make metal-sources
+tally metal_sources $?
+step function_hemera_metal signoff run signoff/hemera_metal.toml --only lock,design,bench,coverage,mutants \
+    -j 6 --out build/signoff/ci_function_hemera_metal &
 function_job=$!
 
 # Hold every control output known after reset, in a four-state simulation
 step four_state make four-state
 tally four_state $?
-step four_state_revision make four-state-revision
-tally four_state_revision $?
+step four_state_metal make four-state-metal
+tally four_state_metal $?
 
 # Hold each level's constraints to the limits before routing
 step early_hemera_slice signoff run signoff/hemera_slice.toml --early build/hemera_slice/scan/scan.odb \
@@ -73,7 +75,7 @@ step early_hemera signoff run signoff/hemera.toml --early build/hemera/scan/scan
 tally early_hemera $?
 
 wait "$function_job"
-tally function_hemera_revision $?
+tally function_hemera_metal $?
 
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"

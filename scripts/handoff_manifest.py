@@ -2,6 +2,7 @@
 """Hand-off inputs, contents and manifest."""
 
 import argparse
+import glob
 import hashlib
 import json
 import os
@@ -361,12 +362,44 @@ def expected_files(args):
     return files
 
 
+# Files that the sign-off flow writes into the checkout: the recorded figures and the layout pictures
+FLOW_WRITES = ["runs/signoff.csv", "runs/*.png"]
+
+
+def git(*arguments):
+    return subprocess.run(["git", *arguments], capture_output=True, text=True)
+
+
 def commit():
-    head = subprocess.run(["git", "rev-parse", "HEAD"], capture_output=True, text=True)
+    """The checkout's commit, and the tracked files that the run wrote or that differ from that commit.
+
+    A file counts as written by the run when it is newer than the Makefile, which the flow never writes and which the
+    checkout laid down with everything else.
+    """
+    head = git("rev-parse", "HEAD")
     if head.returncode != 0:
-        return "unknown (no git checkout)"
-    changes = subprocess.run(["git", "status", "--porcelain"], capture_output=True, text=True).stdout
-    return head.stdout.strip() + ("-dirty" if changes.strip() else "")
+        return ["commit unknown (no git checkout)"]
+    lines = [f"commit {head.stdout.strip()}"]
+    checkout = os.path.getmtime("Makefile")
+    written = set()
+    for pattern in FLOW_WRITES:
+        for path in glob.glob(pattern):
+            if os.path.getmtime(path) > checkout:
+                written.add(path)
+    differing = set()
+    for entry in git("status", "--porcelain").stdout.splitlines():
+        differing.add(entry[3:].strip())
+    for path in sorted(written | differing):
+        tracked = git("ls-files", "--error-unmatch", path).returncode == 0
+        how = "written by this run" if path in written else "not written by the flow"
+        if not tracked:
+            state = "not in the commit"
+        elif path in differing:
+            state = "differs from the commit"
+        else:
+            state = "equal to the commit"
+        lines.append(f"checkout file {path}: {how}, {state}")
+    return lines
 
 
 def finish(args):
@@ -426,7 +459,7 @@ def finish(args):
 
     # Write the manifest
     width = max(len(name) for name in files)
-    lines = ["HEMERA-RTS hand-off manifest", f"release {args.release}", f"commit {commit()}"]
+    lines = ["HEMERA-RTS hand-off manifest", f"release {args.release}", *commit()]
     for level, role in (("hemera", "top"), ("hemera_slice", "slice")):
         folder, stem, run = sources(args)[level]
         lines.append(f"{role} {level} from {folder}/{stem}.*, sign-off run {run}")
