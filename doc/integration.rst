@@ -55,6 +55,28 @@ flops. Every multiplexer is within 47 um of both ties (distance along x plus
 y), except ``revision_data_2``, which is 76 um from the tie-high and 89 um
 from the tie-low.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with REVISION reading 0x12, made as a metal-only
+respin. The tie input of ``revision_data_0`` moved from ``revision_high`` to
+``revision_low``, and that of ``revision_data_1`` from ``revision_low`` to
+``revision_high``, so that ``revision_high`` now drives bits 1 and 4 and
+``revision_low`` bits 0, 2, 3, 5, 6 and 7. Net ``net6382``, which drives
+``_29752_/A1`` and ``_29595_/A1`` at (138, 1,856 to 1,897) um in the bank
+column, gained a jumper on Metal4 near those gates for the stricter antenna
+deck of the sign-off guide. Nothing else changes for integration: cells, fill,
+placements, outline, pins, clock tree, budgets and slices are release 1.1's.
+
+The masks that differ from release 1.1's are Metal1, Via1, Metal2, Via2,
+Metal3, Via3 and Metal4 (``make metal-masks`` lists the shapes added and
+removed on each, in the run record Release 1.2). Every base layer and Via4,
+Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are release 1.1's, and
+sign-off's ``frozen`` check holds them and the placement to release 1.1's
+database. The hand-off views of the top come from the metal ECO's database;
+those of releases 1.1 and 1.0 are still written with ``make handoff
+HANDOFF_TOP=hemera_revision`` and ``HANDOFF_TOP=hemera``.
+
 Outline and pins
 ----------------
 

@@ -255,12 +255,24 @@ Top registers (node 0)
    * - 0x0D
      - REVISION
      - read
-     - 0x11
+     - 0x12
      - release number, [7:4] major and [3:0] minor
 
 Reads of an apply address return 0. A write to REVISION passes unserved, as
-one to STATUS does, and a read returns 0x11 in release 1.1. Release 1.0 has no
-REVISION register, so its node 0 passes a read of 0x0D unchanged and unserved.
+one to STATUS does. REVISION's value in each release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - read of 0x0D at node 0
+   * - 1.0
+     - no REVISION register: the read passes unchanged and unserved
+   * - 1.1
+     - 0x11
+   * - 1.2
+     - 0x12
+
 The start address counts scatterers (0 to 4,095) or table words (0 to 255,
 bits [7:0]).
 

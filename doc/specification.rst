@@ -406,6 +406,16 @@ under ``eco/revision/`` that the build applies to a copy of them, and the ECO
 adds the register's logic to the released top database without moving any of
 its cells. The slices are those of release 1.0.
 
+Release 1.2 changes REVISION to 0x12 (major release 1, minor release 2) and
+nothing else of the function. It is a metal-only respin of release 1.1's top:
+the tie inputs of bits 0 and 1 move from one tie cell to the other, and one
+net near the bank column gets a jumper on Metal4 that brings a gate's
+antenna ratio under the stricter deck of the sign-off guide. Every cell, fill
+cell and placement of release 1.1 stays, as does every mask from Via4 up
+(Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2) and every base layer;
+Metal1 to Metal4 and Via1 to Via3 differ from release 1.1's. The change is a
+patch under ``eco/metal/``, applied after release 1.1's.
+
 Floorplan and clocking
 ----------------------
 

@@ -74,3 +74,10 @@ own-checks-metal: $(METAL_DIR)/src/patched.txt
 .PHONY: four-state-metal
 four-state-metal: $(METAL_DIR)/src/patched.txt
 	FOUR_STATE_DIR=$(METAL_CHECKS)/four_state scripts/four_state.sh hemera $(call rtl_files,hemera_metal)
+
+# The strict antenna deck of the sign-off guide on the ECO's GDS, run to its end: long, and outside make signoff
+# The GDS is not a prerequisite, so that the target never starts the flow's stages.
+STRICT_THREADS ?= 4
+.PHONY: strict-antenna-metal
+strict-antenna-metal:
+	STRICT_THREADS=$(STRICT_THREADS) scripts/strict_antenna.sh $(METAL_DIR)/eco/eco.gds hemera $(METAL_DIR)/strict_antenna

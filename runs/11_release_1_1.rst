@@ -167,7 +167,14 @@ tree, with these figures: cells_added 18, cells_removed
 0, cells_resized 0, cells_moved 0 and
 nets_rerouted 62. It leaves fill out of every count. Its cells_added
 is one fewer than the 19 cells that the stage added and that its database
-lists; which one it leaves out was not traced. Its rerouted nets are the
+lists. Traced after the release (from the check's own listing of both
+databases in ``build/signoff/hemera_revision/frozen/`` and the check's
+source): the check counts only cells that have pins and are not of the
+physical kind, and it takes a cell with no output and fewer than two inputs
+as physical, as it does fill. The one left out is the antenna diode
+``revision_diode_1`` (``sg13g2_antennanp``, one input pin); the other 18 are
+the 2 ties, 2 ``nor4``, 2 ``nand4``, 2 ``nor2``, 8 ``mux2``, the ``or2`` and
+the ``buf_2``. Its rerouted nets are the
 stage's 41 and the neighbours whose wires the detailed router moved.
 
 Attempts that failed
