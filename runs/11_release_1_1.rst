@@ -311,6 +311,125 @@ The manifest's head::
 The commit is marked dirty for ``runs/signoff.csv``, which the recorded
 runs rewrite.
 
+
+Targets of release 1.1
+----------------------
+
+The README gave this table for release 1.1 until release 1.2 replaced it.
+Every figure comes from the ``make signoff`` of the release run above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured, release 1.1
+     - source
+   * - REVISION at node 0
+     - reads 0x11, a write passes unserved
+     - as specified on the patched RTL, the synthesized netlist and the ECO's netlist
+     - bench ``revision`` and ``ring``, sign-off ``bench`` and ``gatesim``
+   * - ECO netlist against the patched RTL
+     - equal
+     - proved against the patched synthesis and the patched RTL
+     - sign-off ``equiv``, ``rtl``
+   * - ECO cells added, cells moved
+     - at most 60, none (the ECO's goals)
+     - 18 added (19 in the database, with one diode), 0 moved, 0 removed
+     - sign-off ``frozen``, ``goals``
+   * - ports, pins, pin order, outline, placement, clock tree
+     - as released
+     - unchanged
+     - sign-off ``frozen``
+   * - core clock, top, every mode and corner
+     - 10 ns
+     - setup +0.474 ns (slow), hold +0.072 ns (fast)
+     - top sign-off (``hemera_revision``)
+   * - core clock, slice, every mode and corner
+     - 10 ns
+     - setup +0.463 ns (slow), hold +0.035 ns (fast)
+     - slice sign-off
+   * - core clock, flat, both modes, slow and fast
+     - 10 ns
+     - setup +0.323 ns, echo stream +1.034 ns, broadcast +6.093 ns; hold +0.097 ns slow, +0.026 ns fast
+     - ``make flat-timing``
+   * - pulse period, 4,096 scatterers
+     - 4,400 cycles
+     - 4,120 cycles
+     - bench ``workload``
+   * - first echo after its motion word
+     - 4,400 cycles
+     - 4,220 cycles
+     - bench ``workload``
+   * - clock insertion, any flop or SRAM
+     - 5.1 ns
+     - 2.789 ns at the latest (slices' flops), slow corner
+     - ``make flat-clock``
+   * - skew inside each slice, SRAM pins included
+     - 0.8 ns
+     - 0.685 ns slow, 0.289 ns fast
+     - ``make flat-clock``
+   * - skew inside the top, SRAM pins included
+     - 0.8 ns
+     - 0.639 ns slow, 0.269 ns fast
+     - ``make flat-clock``
+   * - top port registers
+     - 2.0 ns (plan)
+     - load 1.860 ns, motion 1.890 ns, echo 1.782 ns, slow
+     - ``make flat-clock``
+   * - port skew at port registers
+     - 0.5 ns (sign-off)
+     - top 0.128 ns, slice 0.135 ns
+     - sign-off ``clocks``
+   * - clock slew
+     - 150 ps (sign-off, typical)
+     - top 56.5 ps, slice 83.8 ps
+     - sign-off ``clocks``
+   * - hold buffers
+     - under 10% of cell area
+     - slice 1.64%, top 3.19%, flat 1.95%
+     - ``make hold-buffers``
+   * - flat utilization
+     - 52% at the start
+     - 54.67% routed, every cell of the final databases
+     - ``make flat-utilization``
+   * - outline
+     - 52% starting utilization within 1%
+     - top 3,258.24 x 2,328.48 um (7,586,747 um²), as released
+     - sign-off ``goals``
+   * - TopMetal2 spacing
+     - 5 um beside lines over 5 um wide for over 50 um
+     - 0 violations, 47 pairs at exactly 5.000 um
+     - ``make tm2-spacing``
+   * - static IR drop
+     - 3% a rail, 1.5% a level
+     - slice 0.046%, top 0.110%
+     - sign-off ``ir``
+   * - power, sustained workload
+     - none given
+     - top 78.54 mW with its four slices at their own run's 13.94 mW
+     - sign-off ``power``
+   * - DRC, LVS, antennas
+     - clean, kit rule
+     - clean at both levels
+     - sign-off ``drc``, ``lvs``, ``antenna``
+   * - scan chains
+     - every chain shifts
+     - 10 of 10 chains of the flat top
+     - ``make scan-shift``
+   * - no unknown control output after reset
+     - four-state
+     - met on the patched RTL
+     - ``make four-state-revision``
+   * - mutants caught, patched RTL
+     - 26 of 30, 14 of 20 in control
+     - 96.7% and 95%
+     - sign-off ``mutants``
+   * - line and branch coverage, patched RTL
+     - 90%
+     - 99.9% and 99.1%
+     - sign-off ``coverage``
+
 What was not checked
 --------------------
 

@@ -274,6 +274,15 @@ without the SRAMs and the slices.
      - 0
      - DRC and LVS clean
      - 373,917
+   * - release 1.2, working folder
+     - top, metal ECO
+     - sign-off
+     - +0.474
+     - 0
+     - +0.072
+     - 0
+     - DRC and LVS clean
+     - 373,917
 
 The area of the first two placements is the synthesis estimate of the cells
 as the floorplan holds them. The records behind these rows are the pages on
@@ -281,7 +290,7 @@ the choice of taps per cycle, on placed timing, on the slice's first clock
 tree and routing, on the read-add loop and the slice's first pass to GDS, and
 on the top's tree and routing, on the first full sign-off, on the top's
 clock tree as planned trunks, on the second full sign-off, on the release
-run, on release 1.0 and on release 1.1 in this folder. The slice of the release is the slice of the first
+run, on release 1.0, on release 1.1 and on release 1.2 in this folder. The slice of the release is the slice of the first
 release candidate: rebuilt after the clock stage's change, it gave the same
 database byte for byte.
 
@@ -323,5 +332,18 @@ The bench runs of the same period:
    * - ``signoff --only mutants,coverage``, release 1.1
      - ``6d4d9e6``
      - 29/30 and 19/20; lines 99.9%, branches 99.1%
+     -
+     -
+   * - ``signoff``, release 1.2 (patched RTL and bench, ECO netlist)
+     - ``a368c8a``
+     - 12 of 12 runs pass on the RTL and on both netlists; mutants 29/30 and
+       19/20; lines 99.9%, branches 99.1%
+     - 4,120
+     - 4,220
+   * - release 1.1's bench (expects 0x11) on release 1.2's netlists,
+       ``revision`` and ``ring``
+     - ``a368c8a``
+     - ``revision`` fails on both (REVISION reads 12, expected 11), ``ring``
+       passes
      -
      -

@@ -14,6 +14,21 @@ hemera,setup_slack_ns,0.474316
 hemera,synth_cells,17919
 hemera,timed_endpoints,12339
 hemera,wire_length_um,1.6765e+06
+hemera_metal,bench_echo_latency_cycles,4220
+hemera_metal,bench_pulse_cycles,4120
+hemera_metal,cell_area_um2,373917
+hemera_metal,core_area_um2,7.1674e+06
+hemera_metal,die_area_um2,7.58675e+06
+hemera_metal,excepted_endpoints,1442
+hemera_metal,exceptions,10
+hemera_metal,hold_slack_ns,0.072439
+hemera_metal,max_delays_ns,10
+hemera_metal,period_ns,10
+hemera_metal,power_mw,78.5417
+hemera_metal,setup_slack_ns,0.474293
+hemera_metal,synth_cells,18024
+hemera_metal,timed_endpoints,12339
+hemera_metal,wire_length_um,1.67871e+06
 hemera_revision,bench_echo_latency_cycles,4220
 hemera_revision,bench_pulse_cycles,4120
 hemera_revision,cell_area_um2,373917

@@ -1,0 +1,278 @@
+Release 1.2
+===========
+
+Release 1.2 is a metal-only respin of release 1.1's top. REVISION (0x0D at
+node 0) reads 0x12, and one gate that the stricter antenna deck of the
+sign-off guide found at a ratio of 200.5 gets a jumper. Every cell, fill cell
+and placement of release 1.1 stays, as does every mask from Via4 up; only
+wires and vias on Metal1 to Metal4 change. This record covers the start
+database, the patch, the ECO, the antenna net, the masks that changed, the
+sign-off and own checks, and the release run. Every build was made at 8
+threads.
+
+The start database
+------------------
+
+``flow/fingerprint_db.sh`` hashes release 1.1's ``eco.def`` followed by its
+``eco.v``; neither holds a date or a path. Release 1.1's release run (a fresh
+clone of ``903a4d8``) and the working folder's build of release 1.1 give the
+same value, which ``eco/metal/release_1_1.md5`` records::
+
+    fingerprint: build/hemera_revision/eco/eco.def and build/hemera_revision/eco/eco.v give 033218880f08ef9b86c05fffff93b972
+    fingerprint: equal to eco/metal/release_1_1.md5
+
+The metal ECO stage runs this comparison first and stops on a difference.
+The script was seen to fail once on a record holding another value
+(``fingerprint: ERROR: differs from 0``, exit 1).
+
+The patch
+---------
+
+``eco/metal/01_register.patch`` changes the REVISION byte of
+``hemera_top_registers`` from 0x11 to 0x12. ``eco/metal/02_bench.patch``
+changes the bench's expected byte to 0x12 and adds to the ``ring`` run's
+address sweep a check that a served read of 0x0D at node 0 returns that byte;
+release 1.1's sweep checked only that it was served. The build applies both
+after release 1.1's two patches to a copy of ``rtl/`` and ``tb/`` under
+``build/hemera_metal/src`` (``make metal-sources``); ``rtl/`` and ``tb/`` stay
+as the lock holds them. Synthesis of the patched RTL, the equivalence
+reference, gives 18,033 cells (16,991 without buffers, 2,479 flops).
+
+Release 1.1's bench, which expects 0x11, was run once on release 1.2's
+netlists by sign-off's gate-level check, with the ``revision`` and ``ring``
+runs (a scratch configuration under ``build/``, not committed)::
+
+    FAIL  gatesim      2 of 4 items passed, 180 s
+            fail synth/test=revision: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: [319] ERROR after power-up: REVISION reads 12, expected 11
+            fail final/test=revision: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: [319] ERROR after power-up: REVISION reads 12, expected 11
+
+Its ``ring`` run passed on both netlists, since release 1.1's sweep reads no
+value; release 1.2's sweep does.
+
+The ECO
+-------
+
+``flow/metal_eco.tcl`` (``make metal-eco``) times release 1.1's database on
+its own extraction, runs the scratch routing session, patches release 1.1's
+DEF, reads the patched DEF into a database of its own, checks antennas, writes
+the database, the netlist and the DEF, checks them, and times the result.
+
+Pins reconnected, from the REVISION byte of the patched RTL against the tie
+net of each multiplexer's ``A1``::
+
+    metal_route: revision_data_0/A1 moved from revision_high to revision_low
+    metal_route: revision_data_1/A1 moved from revision_low to revision_high
+
+The router moves neighbouring wires while it routes, whatever their wire
+type (sign-off guide, ECOs), so ``flow/metal_route.py`` reads release 1.1's
+DEF into a scratch session and turns every other routed net into special
+wiring with the same shapes, which the router only avoids::
+
+    metal_route: 23726 nets held as special wiring, 328761 shapes
+
+It then routes the two tie nets with the routing layers set to Metal2 to
+Metal4. The global route took 25 gcells of demand with no overflow; the
+detailed router found 11 violations after its first pass and 0 after its
+second, in 49 s. ``revision_high`` came out at 53.77 um and
+``revision_low`` at 146.44 um, on Metal2, Metal3 and Metal4 with 28 vias.
+
+``flow/metal_splice.py`` copies release 1.1's DEF line for line, except the
+entries of ``revision_high`` and ``revision_low``, taken from the scratch
+DEF, and three lines of ``net6382`` (the jumper, below)::
+
+    metal_splice: 2 nets from build/hemera_metal/eco/scratch.def, 3 lines of net6382 edited, 509852 lines in, 509867 out
+
+The database read from the patched DEF writes the same DEF back, byte for
+byte, which the stage checks with ``cmp``. ``flow/netlist_pins.py`` compares
+its netlist with release 1.1's cell by cell and pin by pin, and the stage
+accepts only the pins that moved::
+
+    revision_data_0/A1: revision_high -> revision_low
+    revision_data_1/A1: revision_low -> revision_high
+    netlist_pins: 87348 and 87348 cells compared
+
+``check_antennas`` found 0 net and 0 pin violations. The stage took 103 s,
+and the GDS 7 s.
+
+Setup and hold on the stage's own extraction (nominal RC scaled by 1.12 at
+the slow corner and 0.88 at the fast one, as sign-off scales it), and in
+sign-off, before (release 1.1's recorded run) and after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, check
+     - stage, release 1.1
+     - stage, release 1.2
+     - sign-off, release 1.1
+     - sign-off, release 1.2
+   * - slow, setup
+     - +0.098 ns
+     - +0.098 ns
+     - +0.474293 ns
+     - +0.474293 ns
+   * - slow, hold
+     - +0.133 ns
+     - +0.133 ns
+     - +0.149251 ns
+     - +0.149251 ns
+   * - fast, setup
+     - +2.001 ns
+     - +2.001 ns
+     - +2.015171 ns
+     - +2.015171 ns
+   * - fast, hold
+     - +0.050 ns
+     - +0.050 ns
+     - +0.072439 ns
+     - +0.072439 ns
+
+The stage's own timing reads slow setup 0.38 ns below sign-off's, in
+release 1.1 as in release 1.2; that gap was not traced here. No figure moved
+in either. No pin was over a slew, capacitance or fanout limit before or
+after.
+
+The antenna net
+---------------
+
+Release 1.0's run of the strict deck (run record Release 1.0) found one gate
+over the limit, which release 1.1 kept: ``_29752_/A1`` (``sg13g2_o21ai_1``) at
+(138.21 to 138.36, 1,894.28 to 1,897.01) um, on ``net6382``. The net runs from
+``place6383/X`` at (144, 1,265) um in Metal2 and Metal3 to a Metal4 riser
+at x = 121 um, over the bank column on Metal5, down a Metal4 run of 321 um at
+x = 3.84 um, and back east on Metal3 (107 um along y = 1,854.72 um) to its
+two gates, ``_29752_/A1`` and ``_29595_/A1``. The deck counts a layer's area at
+every step until the net meets a diffusion, which this net does only at
+Metal5. Its figures for ``_29752_/A1`` on release 1.1's GDS::
+
+    m1_ratio 0.748   m2_ratio 27.917   m3_ratio 46.570   m4_ratio 125.310
+    sum_m1_m4 200.545 (Ant.b_Metal4 to Ant.b_TopMetal2)
+
+The long run is on Metal4, so a jumper on it would need Metal5, which the
+respin keeps. The jumper is therefore on the Metal3 side: the 2.52 um Metal2
+link at x = 140.16 um that joined the 107 um Metal3 run to the gates' Metal3
+became Metal4, with a Via3 at each end in place of the two Via2. At the
+Metal3 step the gates now carry only their own 4 um of Metal3 and meet the
+long run when Metal4 is made, where its Metal3 no longer counts. Expected
+from the same figures: ``_29752_/A1`` about 0.75 + 27.9 + 1.5 + 126.2 = 156,
+and ``_29595_/A1`` about 130.
+
+The strict deck (``scripts/strict_antenna.sh``, the sign-off guide's edits of
+the kit's deck) on a clip of 160 x 650 um around the net, x 0 to 160 and
+y 1,255 to 1,905 um (``scripts/gds_clip.py``), in 1 minute each: on release
+1.1's GDS it reports ``_29752_/A1`` at 200.55, and on release 1.2's GDS no
+marker at either gate of ``net6382``. The clip cuts other nets from their
+drivers, so both clips also report the same 20 gate shapes (10 gates, two
+fingers each) elsewhere, with equal figures; they come from the clip and are
+not counted as findings. The run of the strict deck on the whole of release
+1.2's GDS is given below.
+
+The masks that changed
+----------------------
+
+``make metal-masks`` (``scripts/mask_diff.py``) compares release 1.2's GDS
+with release 1.1's. Every cell below the top (462, standard cells, SRAMs,
+vias and the slice) is the same; the table counts the top cell's own shapes
+and the shapes of the via instances that were added or removed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes added
+     - area added (um²)
+     - shapes removed
+     - area removed (um²)
+   * - Activ, GatPoly, Cont
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Metal1
+     - 10
+     - 0.304
+     - 10
+     - 0.304
+   * - Via1
+     - 10
+     - 0.180
+     - 10
+     - 0.180
+   * - Metal2
+     - 59
+     - 22.767
+     - 50
+     - 10.247
+   * - Via2
+     - 30
+     - 0.541
+     - 22
+     - 0.397
+   * - Metal3
+     - 53
+     - 14.612
+     - 34
+     - 8.642
+   * - Via3
+     - 8
+     - 0.144
+     - 4
+     - 0.072
+   * - Metal4
+     - 10
+     - 6.948
+     - 5
+     - 17.544
+   * - Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
+     - 0
+     - 0
+     - 0
+     - 0
+
+The Metal1 and Via1 changes are the pin vias of the rerouted tie pins, moved
+along their pins. The script fails when a layer named as kept differs; it was
+seen to fail once with Metal2 named as kept (``Metal2 ... DIFFERS, kept
+layer``, ``mask_diff: FAIL``), and once on release 1.0's and 1.1's GDS, where
+cell instances were added (``cell instance sg13g2_or2_1 ... added``).
+
+The two tie nets over the placed cells (``make metal-image``; Metal2 to
+Metal4 hidden, ``revision_high`` and ``revision_low`` highlighted):
+
+.. image:: hemera_metal_ties.png
+   :width: 240
+
+The jumper of ``net6382`` between its two gates, with the kept masks
+hidden:
+
+.. image:: hemera_metal_jumper.png
+   :width: 240
+
+Sign-off
+--------
+
+``signoff/hemera_metal.toml`` includes the locked ``hemera.limits.toml``. Its
+``[frozen]`` start is release 1.1's ECO database, with keep ``base_layers``,
+``ports``, ``pins``, ``pin_order``, ``outline``, ``placement`` and
+``clock_tree``, and layers Via4, Metal5, TopVia1, TopMetal1, TopVia2 and
+TopMetal2; it has no ``except``. Its goals: cells_added, cells_removed,
+cells_resized and cells_moved each 0, and nets_rerouted at most 12.
+
+``signoff run signoff/hemera_metal.toml -j 8 --record`` on the working
+folder's build of ``a368c8a`` passed in 51 minutes, beside the release run's
+start::
+
+    PASS  frozen       13 of 13 items passed, 251 s
+    PASS  equiv        6 of 6 items passed, 160 s
+    PASS  gatesim      24 of 24 items passed, 1063 s
+    PASS  rtl          7 of 7 items passed, 1814 s
+    PASS  lvs          12 of 12 items passed, 1996 s
+    PASS  drc          3 of 3 items passed, 3072 s
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PASS hemera_metal: 31 passed; not applicable: rebuilt, faults, record
+
+``frozen`` gave cells_added 0, cells_removed 0, cells_resized 0,
+cells_moved 0 and nets_rerouted 3 (``revision_high``, ``revision_low`` and
+``net6382``), with 0 changes on every kept item and layer. Its other figures
+equal release 1.1's but for the wires: wire length 1,678,712.565 um against
+1,678,679.595 (+33 um), 152,193 vias against 152,187, and power 78.5417 mW
+against 78.5416 mW.
