@@ -377,13 +377,16 @@ Hand-off views
 
 ``make handoff`` writes the views below into ``build/handoff`` from the final
 databases and from sign-off's extraction. The top's views are those of
-release 1.1, from the ECO's database (``build/hemera_revision/eco``) and its
-sign-off run ``hemera_revision``, and keep the cell's name ``hemera``. The
-slice's are release 1.0's, which 1.1 leaves unchanged. ``make handoff
-HANDOFF_TOP=hemera HANDOFF_DIR=build/handoff_1_0`` writes release 1.0's top
-instead. ``manifest.txt`` names the release and the databases, and lists
-every file with its size, MD5, the commit and the run that made it. The
-corners are those of the table above.
+release 1.2, from the metal ECO's database (``build/hemera_metal/eco``) and
+its sign-off run ``hemera_metal``, and keep the cell's name ``hemera``. The
+slice's are release 1.0's, which 1.1 and 1.2 leave unchanged. ``make handoff
+HANDOFF_TOP=hemera_revision HANDOFF_DIR=build/handoff_1_1`` writes release
+1.1's top instead, and ``HANDOFF_TOP=hemera HANDOFF_DIR=build/handoff_1_0``
+release 1.0's. ``manifest.txt`` names the release, the commit and the
+databases, lists the files of the checkout that the run wrote (the recorded
+figures and the pictures) and whether each equals the committed one, and
+lists every file with its size, MD5 and the run that made it. The corners are
+those of the table above.
 
 .. list-table::
    :header-rows: 1
@@ -442,6 +445,10 @@ is not checked by a run of ``make signoff``.
        planned buffered net; sign-off's slew check passes on it
      - 2.507 ns slew (Liberty)
    * - antenna ratio in the stricter deck of the sign-off guide, top, run
-       by hand outside ``make signoff``
-     - one gate at 200.5, at (138, 1,896) um
+       outside ``make signoff`` (``make strict-antenna-metal``)
+     - release 1.2: two gates inside SRAM layouts, 215.17 in
+       ``u_bank0.u_macro`` and 211.03 in ``u_slice0.u_bank_b.u_macro``, on
+       the GDS with the SRAMs' layouts merged; none on sign-off's checked
+       GDS. Release 1.0's and 1.1's gate at 200.5, at (138, 1,896) um, is
+       gone (run record Release 1.2)
      - 200, and up to 220 may stand

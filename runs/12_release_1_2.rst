@@ -71,9 +71,9 @@ wiring with the same shapes, which the router only avoids::
     metal_route: 23726 nets held as special wiring, 328761 shapes
 
 It then routes the two tie nets with the routing layers set to Metal2 to
-Metal4. The global route took 25 gcells of demand with no overflow; the
-detailed router found 11 violations after its first pass and 0 after its
-second, in 49 s. ``revision_high`` came out at 53.77 um and
+Metal4. The global route's demand was 25 (17 on Metal2, 8 on Metal3), with
+no overflow; the detailed router found 11 violations after its first pass
+and 0 after its second. ``revision_high`` came out at 53.77 um and
 ``revision_low`` at 146.44 um, on Metal2, Metal3 and Metal4 with 28 vias.
 
 ``flow/metal_splice.py`` copies release 1.1's DEF line for line, except the
@@ -164,8 +164,55 @@ y 1,255 to 1,905 um (``scripts/gds_clip.py``), in 1 minute each: on release
 marker at either gate of ``net6382``. The clip cuts other nets from their
 drivers, so both clips also report the same 20 gate shapes (10 gates, two
 fingers each) elsewhere, with equal figures; they come from the clip and are
-not counted as findings. The run of the strict deck on the whole of release
-1.2's GDS is given below.
+not counted as findings.
+
+The strict deck on whole GDS files
+----------------------------------
+
+``make strict-antenna-metal`` (``scripts/strict_antenna.sh``) runs the deck to
+its end with no time limit. Asked for 4 threads, it ran on one (user time
+equal to real time). Release 1.0's run of the deck was made on sign-off's
+checked GDS, in which the kit's SRAMs are black boxes with no layout; the
+flow's GDS, which the hand-off gives, merges the SRAMs' layouts, so their
+gates count there. All four runs below were made in the working folder,
+beside the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - time
+     - gates over 200
+   * - release 1.2, the flow's (``build/hemera_metal/eco/eco.gds``; the
+       release run's DEF is the same)
+     - 26 min
+     - 2: 215.17 and 211.03, below
+   * - release 1.1, the flow's (``build/hemera_revision/eco/eco.gds``)
+     - 25 min
+     - 3: 215.17, 211.03 and 200.55 (``_29752_/A1``)
+   * - release 1.2, sign-off's checked GDS
+       (``build/signoff/hemera_metal/drc/checked.gds``)
+     - 19 min
+     - none
+   * - each of the four kit SRAMs' GDS alone
+     - 1 to 3 min
+     - none
+
+The two gates that stay lie inside SRAM layouts and are found only with the
+design's wires on the SRAMs' pins:
+
+- 215.17, at (155.89 to 156.02, 409.32 to 411.90) um, inside
+  ``u_bank0.u_macro`` (``RM_IHPSG13_1P_1024x64_c2_bm_bist``, top level),
+  Ant.b from Metal2 up;
+- 211.03, at (1,134.71 to 1,134.84, 481.93 to 484.51) um, inside
+  ``u_slice0.u_bank_b.u_macro`` (``RM_IHPSG13_2P_256x32_c2_bm_bist`` in slice
+  0), Ant.b from Metal3 up. The other three slices, with the same layout,
+  have no such gate, which points to the top's wiring into slice 0 as part
+  of that net; this was not traced.
+
+Their nets were not traced. Both are below the 220 that the sign-off guide
+lets stand, and both are in release 1.1's GDS as well; the respin leaves
+them as they were. Sign-off's ``antenna`` check (``check_antennas``) passes.
 
 The masks that changed
 ----------------------
