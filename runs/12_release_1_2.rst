@@ -323,3 +323,135 @@ cells_moved 0 and nets_rerouted 3 (``revision_high``, ``revision_low`` and
 equal release 1.1's but for the wires: wire length 1,678,712.565 um against
 1,678,679.595 (+33 um), 152,193 vias against 152,187, and power 78.5417 mW
 against 78.5416 mW.
+
+Release run
+-----------
+
+``make release THREADS=8`` on a fresh clone of ``c6ba34a``, with the locked
+files beside it and ``build/`` an empty folder of the clone, started at 07:31.
+Every step of ``make signoff`` passed, and both release runs passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended
+     - time
+   * - slice flow to GDS and views, and slice sign-off (recorded, ``-j 6``)
+       beside the top's flow
+     - 08:23
+     - 52 minutes
+   * - top flow of release 1.0 to GDS (detailed route 1,450 s)
+     - 08:55
+     - 84 minutes from the start
+   * - slice release bars (``-j 6``), beside the top's sign-off
+     - 09:13
+     - 18 minutes
+   * - ECO of release 1.1 (752 s) and metal ECO of release 1.2 (139 s), with
+       their GDS, pictures and mask report, beside the top's sign-off
+     - 09:12
+     - 17 minutes
+   * - top sign-off of release 1.0 (recorded, ``-j 8``)
+     - 09:47
+     - 52 minutes
+   * - sign-off of releases 1.1 and 1.2 (recorded, ``-j 6`` each, side by
+       side, beside the own checks of release 1.0)
+     - 10:50
+     - 63 minutes
+   * - own checks of releases 1.1 and 1.2 and the hand-off, beside the
+       release bars of ``hemera_metal``
+     - 11:01
+     - 11 minutes
+   * - release bars of ``hemera_metal`` (``-j 6``)
+     - 11:10
+     - 20 minutes
+
+The lock was beside the clone from the start, so ``lock`` ran and passed at
+every level. The tool's own lines::
+
+    SIGNOFF PASS hemera_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS hemera: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS hemera_revision: 31 passed; not applicable: rebuilt, faults, record
+    SIGNOFF PASS hemera_metal: 31 passed; not applicable: rebuilt, faults, record
+    SIGNOFF PASS hemera_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS hemera_metal: 32 passed; not applicable: rebuilt, faults
+
+The first four are the recorded runs, the last two the release bars. In
+the release bars of ``hemera_metal``: ``lock`` 2 of 2, ``frozen`` 13 of 13,
+``goals`` 9 of 9 and ``record`` 17 of 17 passed. The same release bars run in
+the working folder on its build of ``a368c8a`` (same DEF) had passed too,
+with 32 passed. The whole ``make release`` took 3 hours 39 minutes and ended
+without an error. The
+ECO stages of the release run printed::
+
+    fingerprint: build/hemera/final/final.def and final.v give d050de6cffa0d31ddb7889ae291fe459
+    fingerprint: equal to the release 1.0 database in eco/revision/release_1_0.md5
+    fingerprint: build/hemera_revision/eco/eco.def and build/hemera_revision/eco/eco.v give 033218880f08ef9b86c05fffff93b972
+    fingerprint: equal to eco/metal/release_1_1.md5
+    revision_data_0/A1: revision_high -> revision_low
+    revision_data_1/A1: revision_low -> revision_high
+    mask_diff: PASS
+
+so release 1.2's ECO started from a database with release 1.1's fingerprint,
+and its DEF equals the working folder's byte for byte (the GDS files differ
+only in the date of their header). ``hemera_metal``'s figures equal the
+working folder's run but for the RTL simulation time, and the recorded runs
+rewrote ``runs/signoff.csv`` to the file that ``b3d2432`` committed, which
+adds ``hemera_metal``'s rows to that of ``c6ba34a``.
+
+Own checks, on each of the three tops (release 1.0, 1.1 and 1.2 in turn)::
+
+    scan_shift: 10 of 10 chains shift correctly, 310 s / 198 s / 234 s
+    flat_timing: PASS
+    flat_clock: PASS
+    hold_buffers: PASS, every figure under 10% of the cell area
+    flat_utilization: flat 54.67%, +2.67 points from the specification's starting 52%
+    tm2_spacing: PASS
+    four_state: PASS hemera in 1 s
+
+Release 1.2's flat timing: setup +0.323 ns (slow), echo stream +1.034 ns,
+broadcast +6.093 ns, hold +0.097 ns slow and +0.026 ns fast; flat clock: the
+latest flop at 2.789 ns (slice 3), skew 0.639/0.269 ns in the top and
+0.685/0.289 ns in each slice, port registers load 1.860, motion 1.890 and echo
+1.782 ns; hold buffers 1.64% (slice), 3.19% (top), 1.95% (flat). All equal
+release 1.1's.
+
+``make handoff`` wrote release 1.2's views. The manifest's head::
+
+    release 1.2
+    commit c6ba34a46c16f40f92ca2c7cc9fb1ea59354e786
+    checkout file runs/hemera_metal_jumper.png: written by this run, equal to the commit
+    checkout file runs/hemera_metal_ties.png: written by this run, equal to the commit
+    checkout file runs/hemera_placed.png: written by this run, equal to the commit
+    checkout file runs/hemera_revision_eco.png: written by this run, equal to the commit
+    checkout file runs/hemera_routed.png: written by this run, equal to the commit
+    checkout file runs/hemera_slice_placed.png: written by this run, equal to the commit
+    checkout file runs/hemera_slice_routed.png: written by this run, equal to the commit
+    checkout file runs/signoff.csv: written by this run, differs from the commit
+    top hemera from build/hemera_metal/eco/eco.*, sign-off run hemera_metal
+
+What failed or went unchecked
+-----------------------------
+
+- The strict antenna deck finds two gates over 200 inside SRAM layouts on
+  release 1.2's GDS (215.17 and 211.03, above), which release 1.1's GDS has
+  too; their nets were not traced, and a fix for the one inside slice 0 would
+  change the slice. The deck ran in the working folder on a GDS from the
+  same DEF, not inside the release run.
+- The jumper is a scripted edit of three lines of ``net6382``'s routing, not a
+  route of the router's: the router has no jumper insertion for the strict
+  deck's criterion. Sign-off's ``drc``, ``routing`` and ``antenna`` checks
+  passed on it. The jumper's expected ratios (156 and 130) are computed from
+  the deck's figures, not reported by the deck, which lists only gates over
+  the limit.
+- The long Metal4 run of ``net6382`` was not jumped, since that needs Metal5,
+  which the respin keeps.
+- Release 1.1's bench on release 1.2's netlists and the strict deck runs were
+  made in the working folder, not in the release run.
+- ``make metal-image THREADS=2``, started by hand in the working folder, ran
+  the slice's detailed route again, since the stamp counts the thread count
+  in the command; it was stopped, and the working folder's slice has no
+  detailed-route database since. Neither the release run nor the records use
+  that folder's flow stages.
+- The bench's ``revision`` run still borrows the pulses of the ``ring_reset``
+  case.

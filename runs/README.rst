@@ -283,6 +283,15 @@ without the SRAMs and the slices.
      - 0
      - DRC and LVS clean
      - 373,917
+   * - release 1.2, release run of ``c6ba34a``
+     - top, metal ECO
+     - sign-off, release bars
+     - +0.474
+     - 0
+     - +0.072
+     - 0
+     - DRC and LVS clean
+     - 373,917
 
 The area of the first two placements is the synthesis estimate of the cells
 as the floorplan holds them. The records behind these rows are the pages on

@@ -8,40 +8,44 @@ chirp and streams it to the playback DAC. It is built in IHP SG13G2 at
 100 MHz as a top level with five SRAMs and four copies of a hardened
 range-slice partition with three SRAMs each.
 
-<img src="runs/hemera_routed.png" width="480" alt="Routed top, release 1.0, which release 1.1 keeps but for its ECO cells">
+<img src="runs/hemera_routed.png" width="480" alt="Routed top, release 1.0, which releases 1.1 and 1.2 keep but for their ECO cells and wires">
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `903a4d8`. It adds one read-only register to the
-top's node, REVISION at 0x0D, which reads 0x11 (major 1, minor 1), and
-changes nothing else. It was made as a functional ECO on the routed top
-database of release 1.0: the released RTL and testbench stay as they are,
-the change and its bench checks are patches in `eco/revision/` that the
-build applies to a copy of them, and `flow/revision_eco.tcl` adds 19 cells
-to the released database without moving any of its cells. The slices are
-release 1.0's. The run record Release 1.1 gives the patch, the ECO's cells
-and nets, and the release run.
+Release 1.2 is commit `c6ba34a`. It is a metal-only respin of release 1.1's
+top: REVISION (0x0D at node 0) reads 0x12 (major 1, minor 2), and net
+`net6382` in the bank column gains a Metal4 jumper, after which the stricter
+antenna deck of the sign-off guide no longer lists its gate `_29752_/A1`
+(200.5 in releases 1.0 and 1.1). Every cell, fill cell and placement of release
+1.1 stays, and so do every base layer and every mask from Via4 up; Metal1 to
+Metal4 and Via1 to Via3 differ. The change and its bench checks are patches
+in `eco/metal/`, applied after release 1.1's; `flow/metal_eco.tcl` moves two
+tie pins, routes the two tie nets with every other wire held, and patches
+release 1.1's DEF with those nets and the jumper. The run record Release 1.2
+gives the pins, nets, masks, antenna figures and runs.
 
-**Release 1.1 is signed off.** One `make signoff`, run as part of `make
-release THREADS=8` on a fresh clone of `903a4d8` with an empty `build/`,
-gave SIGNOFF PASS at `hemera_slice`, at `hemera` (release 1.0) and at
-`hemera_revision` (release 1.1, with the limits of release 1.0 and the ECO's
-own goals), passed every own check on both releases and wrote the 1.1
-hand-off views, in 3 hours. The release bars of `hemera_revision`
-(`--release`) passed on the same ECO database built in a working folder,
-whose DEF is equal to the release run's byte for byte; the release run's own
-release bars had not ended when this was written. Every figure below comes
-from that `make signoff`, and equals the working folder's.
+**Release 1.2 is signed off.** One `make release THREADS=8` on a fresh
+clone of `c6ba34a`, with the locked files beside it and an empty `build/`,
+gave SIGNOFF PASS at `hemera_slice`, at `hemera` (release 1.0), at
+`hemera_revision` (release 1.1) and at `hemera_metal` (release 1.2, with the
+limits of release 1.0 and the respin's own goals), passed every own check on
+each of the three tops, wrote release 1.2's hand-off views, and passed the
+release bars at `hemera_slice` and `hemera_metal`, in 3 hours 39 minutes. Every
+figure below comes from that run, except the two marked as made in the
+working folder on an ECO database with the same DEF.
 
-<img src="runs/hemera_revision_eco.png" width="160" alt="ECO cells and nets of release 1.1, highlighted over the placed cells">
+<img src="runs/hemera_metal_ties.png" width="160" alt="The two rerouted tie nets of release 1.2, highlighted over the placed cells">
 
-| target | limit | measured, release 1.1 | source |
+| target | limit | measured, release 1.2 | source |
 |---|---|---|---|
-| REVISION at node 0 | reads 0x11, a write passes unserved | as specified on the patched RTL, the synthesized netlist and the ECO's netlist | bench `revision` and `ring`, sign-off `bench` and `gatesim` |
+| REVISION at node 0 | reads 0x12, a write passes unserved | as specified on the patched RTL, the synthesized netlist and the ECO's netlist; release 1.1's bench, expecting 0x11, fails on both netlists (working folder) | bench `revision` and `ring`, sign-off `bench` and `gatesim` |
 | ECO netlist against the patched RTL | equal | proved against the patched synthesis and the patched RTL | sign-off `equiv`, `rtl` |
-| ECO cells added, cells moved | at most 60, none (the ECO's goals) | 18 added (19 in the database, with one diode), 0 moved, 0 removed | sign-off `frozen`, `goals` |
-| ports, pins, pin order, outline, placement, clock tree | as released | unchanged | sign-off `frozen` |
-| core clock, top, every mode and corner | 10 ns | setup +0.474 ns (slow), hold +0.072 ns (fast) | top sign-off (`hemera_revision`) |
+| cells added, removed, resized, moved | none (the ECO's goals) | 0, 0, 0, 0 | sign-off `frozen`, `goals` |
+| nets rerouted | at most 12 (the ECO's goal) | 3: `revision_high`, `revision_low`, `net6382` | sign-off `frozen`, `goals` |
+| base layers, ports, pins, pin order, outline, placement, clock tree | as in release 1.1 | unchanged | sign-off `frozen` |
+| Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2 | as in release 1.1 | unchanged; Metal1 to Metal4 and Via1 to Via3 differ | sign-off `frozen`, `make metal-masks` |
+| strict antenna deck of the sign-off guide, top | 200 (220 may stand) | 2 gates inside SRAM layouts, 215.17 and 211.03, on the GDS with the SRAMs merged (release 1.1 had these and 200.55); none on sign-off's checked GDS | `make strict-antenna-metal`, working folder |
+| core clock, top, every mode and corner | 10 ns | setup +0.474 ns (slow), hold +0.072 ns (fast), as in release 1.1 | top sign-off (`hemera_metal`) |
 | core clock, slice, every mode and corner | 10 ns | setup +0.463 ns (slow), hold +0.035 ns (fast) | slice sign-off |
 | core clock, flat, both modes, slow and fast | 10 ns | setup +0.323 ns, echo stream +1.034 ns, broadcast +6.093 ns; hold +0.097 ns slow, +0.026 ns fast | `make flat-timing` |
 | pulse period, 4,096 scatterers | 4,400 cycles | 4,120 cycles | bench `workload` |
@@ -60,40 +64,66 @@ from that `make signoff`, and equals the working folder's.
 | power, sustained workload | none given | top 78.54 mW with its four slices at their own run's 13.94 mW | sign-off `power` |
 | DRC, LVS, antennas | clean, kit rule | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
 | scan chains | every chain shifts | 10 of 10 chains of the flat top | `make scan-shift` |
-| no unknown control output after reset | four-state | met on the patched RTL | `make four-state-revision` |
+| no unknown control output after reset | four-state | met on the patched RTL | `make four-state-metal` |
 | mutants caught, patched RTL | 26 of 30, 14 of 20 in control | 96.7% and 95% | sign-off `mutants` |
 | line and branch coverage, patched RTL | 90% | 99.9% and 99.1% | sign-off `coverage` |
+
+## Release 1.1
+
+Release 1.1 is commit `903a4d8`. It added one read-only register to the
+top's node, REVISION at 0x0D, which read 0x11, by a functional ECO on the
+routed top database of release 1.0 that added 19 cells (the `frozen` check
+counts 18: it takes the one antenna diode as a physical cell, as it takes
+fill) and moved none. One `make release THREADS=8` on a fresh clone of
+`903a4d8` gave SIGNOFF PASS at `hemera_slice`, `hemera` and
+`hemera_revision` with every own check passing; its release bars passed on
+an ECO database with the same DEF, built in a working folder. `make` still
+builds it, and release 1.2 starts from its database, whose fingerprint both
+builds gave. Its targets and results are in the run record Release 1.1.
 
 ## Release 1.0
 
 Release 1.0 is commit `d84b719`, signed off at both levels by one `make
 release THREADS=8` on a fresh clone of it (run record Release 1.0). `make`
 still builds its databases: the ECO of release 1.1 starts from them, and the
-release run of 1.1 rebuilt them with the same sign-off figures. Its targets
-and results are in the run record Release 1.0.
+release runs of 1.1 and 1.2 rebuilt them with the same sign-off figures. Its
+targets and results are in the run record Release 1.0.
 
 ## Closed and open
 
 Release 1.0 closed the misses of its release candidate, each with its run
-record (run records Release run and Release 1.0). Release 1.1 closes nothing
-of release 1.0's and leaves its open items as they were.
+record (run records Release run and Release 1.0). Release 1.1 closed nothing
+of release 1.0's. Release 1.2 closes the strict antenna deck's gate at 200.5
+and the trace of release 1.1's cells_added (the diode, above), and leaves
+the other open items as they were. Run on the GDS with the SRAMs' layouts
+merged, the strict deck shows two gates inside SRAMs that release 1.0's run,
+on sign-off's checked GDS, could not see; they are listed below.
 
-Open, with no check failing on them:
+Open, with no sign-off check failing on them:
 
 - The core reset is distributed by the flow's repair with a 30% margin, not
   as a planned buffered net; sign-off's slew check passes on it.
 - The route-stage cap on the port registers' clock can give back only pads
   that the route stage added, so a group that is itself the latest is not
   bounded by it (design review, C8); the flat clock report measures it.
+- Extraction put the port registers' clock about 0.1 ns under the global
+  routes' estimate in release 1.0's build; that gap was not traced (run record
+  Release 1.0).
 - Six mutant survivors cannot be shown at any port; the tests page gives the
   reason for each.
 - The slice is 23,700 cells without buffers at three taps a cycle, against the
   plan's estimate of 15,000, so the die is about 8% larger than planned.
 - The aspect refinement is within 1.5 LSB of exact trigonometry, not the 1 LSB
   that the plan's review expected.
-- The strict antenna deck's one gate at 200.5 (release 1.0) stands. Run by
-  hand on release 1.1's GDS, the deck was stopped by its 90-minute limit
-  before its last rules, having found only that gate.
+- The strict antenna deck of the sign-off guide, run to its end on release
+  1.2's GDS (26 minutes), finds two gates over 200, both inside SRAM
+  layouts: 215.17 in `u_bank0.u_macro` and 211.03 in
+  `u_slice0.u_bank_b.u_macro`. They were in release 1.1's GDS as well, and
+  are below the 220 that the guide lets stand; their nets were not traced.
+  On sign-off's checked GDS, where the SRAMs are black boxes, the deck finds
+  none. Release 1.0's gate at 200.5 is gone (run record Release 1.2). The
+  deck is not a sign-off check; `make strict-antenna-metal` fails on these
+  two gates.
 - The ECO's start is compared by fingerprint with this project's rebuild of
   release 1.0, which gave release 1.0's recorded sign-off figures; the
   release run of `d84b719` recorded no fingerprint.
@@ -116,12 +146,12 @@ is a patch under `eco/` that the build applies to a copy, built beside them.
 |---|---|
 | `doc/` | the specification, the interface description, the floorplan and the design review |
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file: `common/`, `sram/` (SRAM wrappers), `slice/`, `top/` |
-| `eco/` | release 1.1's patches of the RTL and the testbench, and the fingerprint of the database that its ECO starts from |
+| `eco/` | the patches of the RTL and the testbench of releases 1.1 (`eco/revision/`) and 1.2 (`eco/metal/`), each with the fingerprint of the database that its ECO starts from |
 | `model/` | the bit-exact reference model, the case generator and the aspect error check |
 | `tb/`, `tests/` | the self-checking testbench and the cases that the model writes |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, with the settings of each level |
-| `scripts/` | the floorplan check and the CI driver |
+| `scripts/` | the floorplan check, the own checks, the hand-off manifest, the mask comparison and the strict antenna run, and the CI driver |
 | `signoff/` | sign-off configurations; the limits files are the specification's and are not edited here |
 | `runs/` | the table of runs, a record of each run that decided something, and the pictures |
 
@@ -132,7 +162,7 @@ judges every check that it names. The flow also needs Yosys with `read_slang`,
 OpenROAD with OpenSTA (`sta`), KLayout's Python module (`$PYTHON_EXE`),
 Icarus Verilog, Verilator 5, Python 3, Tcl, GNU make, the IHP SG13G2 kit in
 `$PDK_ROOT` and the IHP platform files of OpenROAD-flow-scripts in
-`$FLOW_HOME`, read in place, and GNU patch for release 1.1's sources. CI
+`$FLOW_HOME`, read in place, and GNU patch for the sources of releases 1.1 and 1.2. CI
 installs make, Python 3, git, patch and Icarus when they are missing.
 
 ## Use
@@ -142,37 +172,48 @@ The test command, which CI runs:
     make ci
 
 It runs the lock, design, bench, coverage and mutant checks of both levels
-and of release 1.1 on its patched RTL and bench, the slice's flow through
+and of release 1.2 on its patched RTL and bench, the slice's flow through
 placement and scan with its floorplan and chain check and their planted
 faults, the top's placement, scan and check, the four-state reset simulation
 of the released and the patched RTL, and `signoff run --early` on both
 stitched databases. It ends with a line `N passed, N failed`, and gave
-10 passed, 0 failed in 20 minutes on a fresh clone of commit `903a4d8`
-with an empty HOME, while a full build ran beside it.
+10 passed, 0 failed in 22 minutes on a fresh clone of commit `a368c8a` with
+an empty HOME, while a full build and a sign-off ran beside it. Release 1.1's patched sources differ from release 1.2's only
+by the REVISION byte and the bench's expected byte; their function checks run
+in `make signoff`.
 
-The full build and sign-off, outside CI (the run record Release 1.1 gives the run times):
+The full build and sign-off, outside CI (the run record Release 1.2 gives the run times):
 
     make signoff
     make release
 
 `make signoff` builds the slice to GDS and signs it off, builds its views,
 builds the top of release 1.0 to GDS and signs it off, runs the ECO of
-release 1.1 on that database and signs it off (`signoff/hemera_revision.toml`),
-each recorded run writing its figures to `runs/signoff.csv`, runs the own
-checks on both releases (`make own-checks` and `make own-checks-revision`)
-and writes release 1.1's hand-off views (`make handoff`, described in the
-integration notes). `make release` does all that and then runs sign-off
-with its release bars on all three, which compare their figures with that
-record. The stages can be run one at a time:
+release 1.1 on that database (`signoff/hemera_revision.toml`) and the metal
+ECO of release 1.2 on release 1.1's (`signoff/hemera_metal.toml`) and signs
+both off, each recorded run writing its figures to `runs/signoff.csv`, runs
+the own checks on the three tops (`make own-checks`, `make
+own-checks-revision`, `make own-checks-metal`) and writes release 1.2's
+hand-off views (`make handoff`, described in the integration notes;
+`HANDOFF_TOP=hemera_revision` and `HANDOFF_TOP=hemera` give those of
+releases 1.1 and 1.0). `make release` does all that and runs sign-off with
+its release bars on the two levels that release 1.2 hands off,
+`hemera_slice` and `hemera_metal`, each as soon as its recorded run has
+ended; release 1.0's and 1.1's release runs stand as their run records give
+them. The stages can be run one at a time:
 
     make synth floorplan pdn place scan cts groute droute eco final gds LEVEL=hemera_slice
     make abstract
     make gds LEVEL=hemera
     make revision-sources revision-synth revision-eco revision-gds
+    make metal-sources metal-synth metal-eco metal-gds metal-masks metal-image
+
+`make strict-antenna-metal` runs the stricter antenna deck of the sign-off
+guide on release 1.2's GDS to its end, outside `make signoff`.
 
 `THREADS` sets the thread count (default 8), and the run records were made at
 8. Each stage writes its database under `build/LEVEL/STAGE/` (release 1.1
-under `build/hemera_revision/`) and runs again only when the content of its
+under `build/hemera_revision/`, release 1.2 under `build/hemera_metal/`) and runs again only when the content of its
 inputs or its command changes, the thread count included. `python3 model/gen_cases.py` writes the test cases again. The
 scan chains and the own checks are described in the page on scan and own
 checks under `doc/`.
