@@ -177,8 +177,8 @@ placement and scan with its floorplan and chain check and their planted
 faults, the top's placement, scan and check, the four-state reset simulation
 of the released and the patched RTL, and `signoff run --early` on both
 stitched databases. It ends with a line `N passed, N failed`, and gave
-10 passed, 0 failed in 22 minutes on a fresh clone of commit `a368c8a` with
-an empty HOME, while a full build and a sign-off ran beside it. Release 1.1's patched sources differ from release 1.2's only
+10 passed, 0 failed in 20 minutes on a fresh clone of commit `915524c` with
+an empty HOME. Release 1.1's patched sources differ from release 1.2's only
 by the REVISION byte and the bench's expected byte; their function checks run
 in `make signoff`.
 
