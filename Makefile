@@ -176,7 +176,8 @@ build/%/route/route.odb: build/%/cts/cts.odb FORCE
 droute: build/$(LEVEL)/droute/droute.odb
 build/%/droute/droute.odb: build/%/route/route.odb FORCE
 	@flow/stage.sh $(@D)/droute.stamp $@ $(@D)/droute.log \
-		build/$*/route/route.stamp build/$*/route/timing.rpt flow/droute.tcl flow/kit.tcl flow/common.tcl \
+		build/$*/route/route.stamp build/$*/route/timing.rpt flow/droute.tcl flow/antenna_margin.tcl flow/kit.tcl \
+		flow/common.tcl \
 		flow/settings/$*/route.tcl $(STAGE_INPUTS_$*_droute) $(KIT_VIEWS) $(TOOLS) -- \
 		env LEVEL=$* STAGE_DIR=$(@D) $(OPENROAD) flow/droute.tcl
 
@@ -185,8 +186,8 @@ build/%/droute/droute.odb: build/%/route/route.odb FORCE
 eco: build/$(LEVEL)/eco/eco.odb
 build/%/eco/eco.odb: build/%/droute/droute.odb FORCE
 	@flow/stage.sh $(@D)/eco.stamp $@ $(@D)/eco.log \
-		build/$*/droute/droute.stamp $(call sdc_files,$*) flow/eco.tcl flow/extract.tcl flow/scale_spef.py \
-		flow/kit.tcl flow/common.tcl \
+		build/$*/droute/droute.stamp $(call sdc_files,$*) flow/eco.tcl flow/antenna_margin.tcl flow/extract.tcl \
+		flow/scale_spef.py flow/kit.tcl flow/common.tcl \
 		flow/settings/$*/route.tcl $(STAGE_INPUTS_$*_eco) $(KIT_VIEWS) $(TOOLS) -- \
 		env LEVEL=$* STAGE_DIR=$(@D) $(OPENROAD) flow/eco.tcl
 

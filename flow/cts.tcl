@@ -345,6 +345,13 @@ proc tree_buffers_of {root} {
 set tree_buffers [tree_buffers_of clk]
 puts "cts: [llength $tree_buffers] buffers in the clk tree"
 
+# Hang each spare flop on the nearest leaf of the ungated tree, where the level asks for it
+# The tree builder gave a spare flop far from other flops a leaf of its own, whose wire reached 161 ps of clock slew
+# at the typical corner against sign-off's 150 ps.
+if {[info exists cts_spare_pattern]} {
+    source flow/spare_clock.tcl
+}
+
 # Registers behind one clock gate, found down its subtree
 proc gated_clock_pins {gate} {
     set pins {}
@@ -379,6 +386,17 @@ proc planned_groups {} {
         dict lappend members [dict get $::sink_roots $name] $pin
     }
     return $members
+}
+
+# Pad each SRAM's clock branch until the SRAM stands its lead ahead of its registers' mean
+proc reaim_srams {} {
+    global block sram_clock_terms sram_targets cts_sram_clock_lead
+    foreach {name terms} $sram_clock_terms {
+        set buffer [$block findInst sram_clock_buffer_[string map {. _} $name]]
+        set pin [get_pins $name/[[[lindex $terms 0] getMTerm] getName]]
+        pad_until [list $pin] $buffer A [expr {[mean_arrival [dict get $sram_targets $name]] - $cts_sram_clock_lead}] \
+            [$buffer getName]
+    }
 }
 
 # Balance the ungated groups of the planned trunk
@@ -813,12 +831,16 @@ if {$clock_groups ne {}} {
     # Aim each SRAM again at its registers less the lead
     # The SRAMs hang on taps above the roots, so the roots' pads move their registers and not them: on ef46ee7 their
     # leads grew from 0.5 ns at the aim above to 0.63 to 0.69 ns here. Each SRAM branch is padded back.
-    foreach {name terms} $sram_clock_terms {
-        set buffer [$block findInst sram_clock_buffer_[string map {. _} $name]]
-        set pin [get_pins $name/[[[lindex $terms 0] getMTerm] getName]]
-        pad_until [list $pin] $buffer A [expr {[mean_arrival [dict get $sram_targets $name]] - $cts_sram_clock_lead}] \
-            [$buffer getName]
-    }
+    reaim_srams
+    detailed_placement {*}$legalize_options
+    estimate_parasitics -placement
+}
+
+# Aim each SRAM again at its registers less the lead, where a level without planned groups asks for it
+# A branch hangs on the tap that fits best, and the slice's tap SRAM came out 0.68 ns ahead of its registers, which
+# with the latest registers took the slice's skew to 0.819 ns, extracted, against 0.8 ns.
+if {$clock_groups eq {} && [info exists cts_sram_reaim] && $cts_sram_reaim} {
+    reaim_srams
     detailed_placement {*}$legalize_options
     estimate_parasitics -placement
 }

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/settings/$level/route.tcl
+source flow/antenna_margin.tcl
 
 # Start only from global routes that time within the limit
 set summary [open build/$level/route/timing.rpt]
@@ -32,6 +33,7 @@ puts "droute: $violations violations"
 # Repair antennas on the detailed routes and route again, in this session
 # The router keeps its state between the rounds here, whereas a later session reads the old wires into macro pins
 # and ports as diagonal (DRT-1010).
+antenna_ratios_tighten
 set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
 puts "droute: $antenna_nets nets with antenna violations"
 for {set round 1} {$antenna_nets > 0 && $round <= $route_antenna_rounds} {incr round} {
@@ -44,4 +46,4 @@ for {set round 1} {$antenna_nets > 0 && $round <= $route_antenna_rounds} {incr r
     puts "droute: antenna round $round, $violations violations, $antenna_nets nets with antenna violations"
 }
 
-write_stage droute
+write_stage_kit_ratios droute

@@ -6,8 +6,10 @@
 
 source flow/common.tcl
 source flow/settings/$level/route.tcl
+source flow/antenna_margin.tcl
 read_stage droute
 set block [ord::get_db_block]
+antenna_ratios_tighten
 read_timing_views
 set_dont_use $kit_dont_use
 set ::clock_tree_built 1
@@ -275,7 +277,7 @@ while 1 {
     }
     incr round
     repair_round $round $setup $hold
-    write_stage eco
+    write_stage_kit_ratios eco
     extract $stage_dir/eco.odb round$round
 }
 if {$round == 0} {

@@ -14,6 +14,7 @@ foreach {domain synchronizer} $place_reset_synchronizers {
     if {$root eq "NULL"} {
         fail "no reset tree root reset_$domain"
     }
+
     # Go up from the root through its lead repeaters to the bypass
     set net [[$root findITerm A] getNet]
     while 1 {
@@ -25,6 +26,8 @@ foreach {domain synchronizer} $place_reset_synchronizers {
     }
     set start [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
     set start_arrival [get_property $start arrival_max_rise]
+
+    # Walk down the tree level by level
     set pending [list [list $net 0]]
     set buffers 0
     set depth 0
@@ -59,6 +62,8 @@ foreach {domain synchronizer} $place_reset_synchronizers {
     if {$widest > $place_reset_fanout} {
         lappend faults "a net of the tree drives $widest loads"
     }
+
+    # Report latency and slew, and fail on a changed tree
     set arrivals [lmap pin $sinks {expr {[get_property $pin arrival_max_rise] - $start_arrival}}]
     set line [format "%-5s %4d sinks, %d buffers, %d levels, fanout %d at most, latency %.3f to %.3f ns,\
         slew %.3f ns at the sinks and %.3f ns in the tree" $domain [llength $sinks] $buffers $depth $widest \

@@ -3,10 +3,10 @@
 source flow/settings/hemera/cts.tcl
 
 # Port registers' own clock target, as a group mean at the slow corner on placement estimates
-# The plan's 2.0 ns bounds every port register, extracted. Extraction read the top's registers about 0.1 ns later
-# than this stage's estimate in release 1.0 (1.895 ns against 1.778 ns), and a group's latest register stands about
-# 0.05 ns after its mean. The port lists are the route stage's.
-set cts_port_latency 1.75
+# The plan's 2.0 ns bounds every port register, extracted. On release 2.0's first build the port groups came out
+# 0.2 to 0.25 ns later extracted than this stage's estimate (load port registers at up to 2.013 ns from 1.795 ns
+# here), and a group's latest register stands about 0.05 ns after its mean. The port lists are the route stage's.
+set cts_port_latency 1.6
 set cts_port_inputs {load_valid load_data[*] motion_valid motion_data[*] echo_ready}
 set cts_port_outputs {load_ready motion_ready echo_valid echo_data[*]}
 
@@ -19,3 +19,6 @@ set cts_gate_report 1
 # padded with the rest.
 set cts_gate_aim ungated
 set cts_gate_lift_steps 30
+
+# Hang each spare flop on the nearest leaf of the ungated tree
+set cts_spare_pattern spare_*

@@ -25,3 +25,9 @@ set cts_branch_balance 1
 set cts_pad_buffer sg13g2_buf_8
 set cts_balance_tolerance 0.05
 set cts_pad_limit 8
+
+# Hang each spare flop on the nearest leaf of the ungated tree
+set cts_spare_pattern spare_*
+
+# Pad each SRAM branch back to its lead once the branches are hung
+set cts_sram_reaim 1
