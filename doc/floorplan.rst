@@ -229,8 +229,12 @@ flop), 1.24% of its cells. Gate inputs and the flop's data and reset sit on
 tie cells of their own (at most eight loads each). The gates and ties are
 dont_touch. The flops are not, since the tree builder stops at a dont_touch
 flop; they hang on ``clk`` and are stitched into the scan chain of ``clk``,
-which the scan shift check counts with the other flops. Cells are named
-``spare_<group>_<index>``.
+which the scan shift check counts with the other flops. Once the tree is
+built, each spare flop moves to the nearest leaf buffer of the ungated tree
+that has room under the fanout limit of 8 (``flow/spare_clock.tcl``): the
+tree builder had given one spare flop far from other flops a leaf of its
+own, whose wire reached 161 ps of clock slew at the typical corner against
+sign-off's 150 ps. Cells are named ``spare_<group>_<index>``.
 
 **Reset trees.** Each domain's reset leaves its synchronizer as a planned
 tree, not as repair's buffering. A buffer of the first level drives at
@@ -247,12 +251,15 @@ corner: ``sg13g2_buf_2`` to 0.075 pF, ``buf_4`` to 0.15 pF, ``buf_8`` to
 
 **Port registers' clock.** At the top, the registers on the load, motion
 and echo ports form clock groups of their own, and these are padded to a
-target of their own, 1.75 ns as a group mean at the clock stage, where the
+target of their own, 1.6 ns as a group mean at the clock stage, where the
 other groups are balanced among themselves. Release 1.0's extraction read
-the top's registers about 0.1 ns later than the clock stage's estimate, and
-a group's latest register stands about 0.05 ns after its mean, so 1.75 ns
-keeps every port register within the plan's 2.0 ns extracted, whether or
-not its group is the latest (design review C8).
+the top's registers about 0.1 ns later than the clock stage's estimate; on
+release 2.0's first routed top, with a target of 1.75 ns, extraction read
+the port groups 0.2 to 0.25 ns later (load port registers at up to 2.013 ns
+from 1.795 ns), and a group's latest register stands about 0.05 ns after its
+mean. 1.6 ns leaves 0.4 ns for both, so that every port register stays
+within the plan's 2.0 ns extracted, whether or not its group is the latest
+(design review C8).
 
 **Clock gates.** Each new gate is moved up its path from the root to the
 tap that brings its registers nearest the mean of the ungated registers
@@ -262,8 +269,13 @@ the gate then stands beside that tap and drives its branch through one
 
 **Antenna diodes.** Before global routing, an ``sg13g2_antennanp`` is placed
 at every driven SRAM input pin, and beside each input port of the slice and
-each input pin of every slice at the top. The stricter antenna deck then
-runs on each level's merged GDS (``make strict-antenna-release-2``).
+each input pin of every slice at the top. After detailed routing and in
+the ECO stage, antennas are checked and repaired against the kit's
+cumulative ratio less 10% (``flow/antenna_margin.tcl``): the stricter deck
+read a hold delay cell's gate at 200.15 where the router's checker read
+196.29, and the checker's finding is what starts a repair. The stricter
+antenna deck then runs on each level's merged GDS (``make
+strict-antenna-release-2``).
 
 Checks
 ------

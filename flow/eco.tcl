@@ -14,7 +14,14 @@ read_timing_views
 set_dont_use $kit_dont_use
 set ::clock_tree_built 1
 read_constraints
-set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_layers
+# The changed nets route up to eco_max_layer, where the level sets one
+# On release 2.0's first routed top, a repair buffer's net that this stage routed again jogged across TopMetal1's
+# tracks 1.22 um from another net's wire, against the layer's spacing of 1.64 um; the incremental detailed router
+# reported no violation, and sign-off's routing rules found six.
+if {![info exists eco_max_layer]} {
+    set eco_max_layer $route_max_layer
+}
+set_routing_layers -signal $route_min_layer-$eco_max_layer -clock $route_clock_layers
 
 # Extract a routed database in a session of its own, and scale the result to each corner
 # Extraction rewrites the database's wires (it drops the routes' patch wires), and this session routes the same
