@@ -333,6 +333,15 @@ signoff-1:
 release:
 	$(MAKE) signoff RELEASE_RUNS=1
 
+# Each line's release run alone, for a machine or a session that cannot hold both lines side by side
+# Release 1.x's line alone took 3 h 39 min at 8 threads (release 1.2's release run), and release 2.0's line is as
+# large, so both lines together use the machine's cores twice over. Each part builds release 1.0's outline first.
+.PHONY: release-1 release-2
+release-1 release-2:
+	mkdir -p build/signoff build/release
+	$(MAKE) build/outline/outline.tcl
+	$(MAKE) signoff-$(subst release-,,$@) RELEASE_RUNS=1
+
 # Release 2.0's line: the slice, then the top on its views, the strict antenna deck on both GDS files, the own checks
 # and the hand-off
 signoff-2:
