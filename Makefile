@@ -186,9 +186,10 @@ build/%/droute/droute.odb: build/%/route/route.odb FORCE
 eco: build/$(LEVEL)/eco/eco.odb
 build/%/eco/eco.odb: build/%/droute/droute.odb FORCE
 	@flow/stage.sh $(@D)/eco.stamp $@ $(@D)/eco.log \
-		build/$*/droute/droute.stamp $(call sdc_files,$*) flow/eco.tcl flow/antenna_margin.tcl flow/extract.tcl \
+		build/$*/droute/droute.stamp $(call sdc_files,$*) flow/eco.tcl flow/antenna_margin.tcl flow/clock_leaves.tcl \
+		flow/extract.tcl \
 		flow/scale_spef.py flow/kit.tcl flow/common.tcl \
-		flow/settings/$*/route.tcl $(STAGE_INPUTS_$*_eco) $(KIT_VIEWS) $(TOOLS) -- \
+		flow/settings/$*/route.tcl $(wildcard flow/settings/$*/eco.tcl) $(STAGE_INPUTS_$*_eco) $(KIT_VIEWS) $(TOOLS) -- \
 		env LEVEL=$* STAGE_DIR=$(@D) $(OPENROAD) flow/eco.tcl
 
 # Fill, final database, netlist and DEF

@@ -6,7 +6,11 @@
 
 source flow/common.tcl
 source flow/settings/$level/route.tcl
+if {[file exists flow/settings/$level/eco.tcl]} {
+    source flow/settings/$level/eco.tcl
+}
 source flow/antenna_margin.tcl
+source flow/clock_leaves.tcl
 read_stage droute
 set block [ord::get_db_block]
 antenna_ratios_tighten
@@ -139,6 +143,9 @@ proc repair_round {round setup hold} {
     # Repair here has no wire estimate for the nets that it makes (EST-0027), so it took the smallest buffers for
     # long nets: one sg13g2_buf_1 that it put on scan_en drove 302 fF with 1.9 ns of slew. It gets none of them.
     global_route -start_incremental
+    if {[info exists ::eco_clock_leaf_fanout]} {
+        clock_registers_to_leaves $::eco_clock_leaf_fanout
+    }
     set_dont_use $eco_dont_use
     with_test_ports_free {repair_design -cap_margin $eco_cap_margin -slew_margin $eco_cap_margin}
     set split 0
@@ -273,9 +280,14 @@ while 1 {
     lassign [worst_slacks] setup hold
     set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
     set electrical [electrical_misses]
-    puts [format "eco: after round %d, setup %.3f ns, hold %.3f ns, %d antenna nets, %d ports without a buffer, %d pins over a capacitance, slew or fanout limit" \
-        $round $setup $hold $antenna_nets [unbuffered_ports] $electrical]
-    if {!($setup < $eco_setup_trigger || $hold < $eco_hold_trigger || $antenna_nets > 0 || $electrical > 0)} {
+    set inner 0
+    if {[info exists eco_clock_leaf_fanout]} {
+        set inner [llength [clock_inner_registers]]
+    }
+    puts [format "eco: after round %d, setup %.3f ns, hold %.3f ns, %d antenna nets, %d ports without a buffer, %d pins over a capacitance, slew or fanout limit, %d registers on inner clock nets" \
+        $round $setup $hold $antenna_nets [unbuffered_ports] $electrical $inner]
+    if {!($setup < $eco_setup_trigger || $hold < $eco_hold_trigger || $antenna_nets > 0 || $electrical > 0
+            || $inner > 0)} {
         break
     }
     if {$round == $eco_rounds} {
