@@ -59,3 +59,18 @@ hemera_slice,setup_slack_ns,0.463211
 hemera_slice,synth_cells,29728
 hemera_slice,timed_endpoints,8146
 hemera_slice,wire_length_um,1.27936e+06
+hemera_slice_2,bench_echo_latency_cycles,4220
+hemera_slice_2,bench_pulse_cycles,4120
+hemera_slice_2,cell_area_um2,379836
+hemera_slice_2,core_area_um2,1.10928e+06
+hemera_slice_2,die_area_um2,1.1302e+06
+hemera_slice_2,excepted_endpoints,758
+hemera_slice_2,exceptions,10
+hemera_slice_2,hold_slack_ns,0.068208
+hemera_slice_2,max_delays_ns,10
+hemera_slice_2,period_ns,10
+hemera_slice_2,power_mw,12.3904
+hemera_slice_2,setup_slack_ns,0.481074
+hemera_slice_2,synth_cells,29854
+hemera_slice_2,timed_endpoints,8228
+hemera_slice_2,wire_length_um,1.35973e+06
