@@ -18,14 +18,7 @@ read_timing_views
 set_dont_use $kit_dont_use
 set ::clock_tree_built 1
 read_constraints
-# The changed nets route up to eco_max_layer, where the level sets one
-# On release 2.0's first routed top, a repair buffer's net that this stage routed again jogged across TopMetal1's
-# tracks 1.22 um from another net's wire, against the layer's spacing of 1.64 um; the incremental detailed router
-# reported no violation, and sign-off's routing rules found six.
-if {![info exists eco_max_layer]} {
-    set eco_max_layer $route_max_layer
-}
-set_routing_layers -signal $route_min_layer-$eco_max_layer -clock $route_clock_layers
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_layers
 
 # Extract a routed database in a session of its own, and scale the result to each corner
 # Extraction rewrites the database's wires (it drops the routes' patch wires), and this session routes the same
@@ -130,6 +123,34 @@ proc net_pins {} {
     return $pins
 }
 
+# Signal and clock nets named in the detailed router's report of the violations that it left
+# Release 2.0's top left detailed routing with one short between a signal net and VSS on Metal5, which two antenna
+# rounds of routing did not clear, since the router works again only on the nets that changed.
+proc leftover_violation_nets {} {
+    global block level
+    set report build/$level/droute/drc.rpt
+    if {![file exists $report]} {
+        fail "no violation report $report from detailed routing"
+    }
+    set names {}
+    set stream [open $report]
+    foreach line [split [read $stream] "\n"] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            continue
+        }
+        foreach source $sources {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $name ni $names} {
+                    lappend names $name
+                }
+            }
+        }
+    }
+    close $stream
+    return $names
+}
+
 # One round of repair on the extracted parasitics, with legalization and routing of the changed nets
 # Repair's own buffering estimates the new wires without their detours, and a net that the router took round a
 # macro can stay over its limit. Such a driver gets one buffer halfway to its loads' centre.
@@ -219,6 +240,12 @@ proc repair_round {round setup hold} {
             dict set dirty $name 1
         }
     }
+    if {$round == 1} {
+        foreach name [leftover_violation_nets] {
+            puts "eco: $name, named in detailed routing's violations, is routed again"
+            dict set dirty $name 1
+        }
+    }
     set cleared 0
     set clock_nets 0
     foreach name [dict keys $dirty] {
@@ -286,8 +313,12 @@ while 1 {
     }
     puts [format "eco: after round %d, setup %.3f ns, hold %.3f ns, %d antenna nets, %d ports without a buffer, %d pins over a capacitance, slew or fanout limit, %d registers on inner clock nets" \
         $round $setup $hold $antenna_nets [unbuffered_ports] $electrical $inner]
+    set leftover [expr {$round == 0 ? [llength [leftover_violation_nets]] : 0}]
+    if {$leftover > 0} {
+        puts "eco: $leftover nets named in detailed routing's violations"
+    }
     if {!($setup < $eco_setup_trigger || $hold < $eco_hold_trigger || $antenna_nets > 0 || $electrical > 0
-            || $inner > 0)} {
+            || $inner > 0 || $leftover > 0)} {
         break
     }
     if {$round == $eco_rounds} {

@@ -26,7 +26,3 @@ set eco_cap_margin 20
 # The strict antenna deck read 2% more than check_antennas on one gate of the first routed slice (200.15 against
 # 196.29), which the checker passed and so never repaired.
 set route_antenna_check_margin 10
-
-# Route the ECO stage's changed nets up to Metal5 only, since the incremental detailed router left a TopMetal1 jog
-# 1.22 um from another net's wire (spacing 1.64 um) that it did not report; TopMetal1 stays for the first routes
-set eco_max_layer Metal5
