@@ -319,6 +319,42 @@ without the SRAMs and the slices.
      - not routed
      - not routed
      - not measured
+   * - release 2.0, first routed top, scratch copy (``d99db97`` flow, settings of ``8f322bb``)
+     - top
+     - sign-off, not recorded (routing, drc and capacitance fail)
+     - +0.263
+     - 0
+     - +0.067
+     - 0
+     - three TM1.b
+     - 392,921
+   * - release 2.0, working folder, ``c368f1c``
+     - slice
+     - sign-off, recorded, SIGNOFF PASS
+     - +0.481
+     - 0
+     - +0.068
+     - 0
+     - DRC and LVS clean
+     - 379,836
+   * - release 2.0, working folder, ``c368f1c``
+     - top
+     - global route (worst path ``scan_en``, held in sign-off)
+     - -0.088
+     - -0.162
+     - +0.015
+     - 0
+     - not routed
+     - not measured
+   * - release 2.0, third top build, ECO stage of ``86cf6d7`` in a scratch folder
+     - top
+     - sign-off, not recorded (output hold in shift mode fails)
+     - +0.231
+     - 0
+     - -0.005
+     - 0
+     - DRC and LVS clean
+     - 393,373
 
 The area of the first two placements is the synthesis estimate of the cells
 as the floorplan holds them. The records behind these rows are the pages on
@@ -326,7 +362,9 @@ the choice of taps per cycle, on placed timing, on the slice's first clock
 tree and routing, on the read-add loop and the slice's first pass to GDS, and
 on the top's tree and routing, on the first full sign-off, on the top's
 clock tree as planned trunks, on the second full sign-off, on the release
-run, on release 1.0, on release 1.1 and on release 1.2 in this folder. The slice of the release is the slice of the first
+run, on release 1.0, on release 1.1, on release 1.2, on release 1.0's power
+by group and unit, on release 2.0's first build and on release 2.0's
+closure in the working folder, in this folder. The slice of the release is the slice of the first
 release candidate: rebuilt after the clock stage's change, it gave the same
 database byte for byte.
 

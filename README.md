@@ -26,26 +26,34 @@ patches are in `eco/release_2/`, its levels `hemera_slice_2` and
 written before the gates were built from the breakdown of release 1.0's
 power (run record Release 1.0's power, by group and unit).
 
-**Release 2.0 is not signed off.** In the working folder (commit
-`d99db97`, run record Release 2.0, the first build), the slice reached GDS
-and its sign-off passed 28 checks with `power_mw` 12.375 mW, 11.2% under
-release 1.0's 13.937 mW, setup +0.466 ns and hold +0.071 ns; it failed the
-clock slew at one spare flop (161 ps against 150 ps) and the run record,
-since it was not recorded. The top has been placed and its clock tree
-built, with slow setup at -0.236 ns after the tree. No release run of
-release 2.0 has been made.
+**Release 2.0 is not signed off.** Its slice is: `hemera_slice_2` gave
+SIGNOFF PASS in the working folder on commit `c368f1c`'s flow (recorded
+in `runs/signoff.csv`), with `power_mw` 12.390 mW, 11.1% under release
+1.0's 13.937 mW, and the strict antenna deck finds no gate over 200 on its
+merged GDS. The top built on that slice, with the ECO stage of `86cf6d7`
+run in a scratch folder, passed 29 of sign-off's checks (not recorded) with
+`power_mw` 72.006 mW against the goal of 73.94 mW and release 1.0's
+78.539 mW, and failed one: output hold in shift mode at the fast corner,
+-0.005 ns at `echo_data[4]` (three endpoints), since release 2.0 clocks the
+port registers ahead of the mean and the flow repairs hold in func mode
+only. No release run of release 2.0 has been made (run records Release 2.0,
+the first build, and Release 2.0, closure in the working folder).
 
-| target | limit | measured, working build | source |
+| target | limit | measured, working folder | source |
 |---|---|---|---|
-| power, slice, sustained workload | at most 13.01 mW (release 2.0's goal) | 12.375 mW (release 1.0: 13.937 mW) | slice sign-off `power`, `goals` |
-| power, top with four slices | at most 73.94 mW (release 2.0's goal) | not yet measured | |
+| power, slice, sustained workload | at most 13.01 mW (release 2.0's goal) | 12.390 mW (release 1.0: 13.937 mW) | `hemera_slice_2` sign-off, recorded |
+| power, top with four slices | at most 73.94 mW (release 2.0's goal) | 72.006 mW (release 1.0: 78.539 mW) | top sign-off, scratch, not recorded |
+| top, every mode and corner | 10 ns | setup +0.231 ns; hold -0.005 ns (output hold, shift, fast; fails) | top sign-off, scratch, not recorded |
+| strict antenna deck, top's merged GDS | no gate over 200 | no marker | `scripts/strict_antenna.sh` on the scratch GDS |
+| own checks on release 2.0's top | pass | scan shift, flat clock, hold buffers, utilization and TopMetal2 pass; flat timing fails on the same output hold | make targets pointed at the scratch files |
 | starting utilization in release 1.0's outline | 52% | 52.05% flat, slice 52.06% | synthesis areas |
 | clock gates against the released modules | equal | five proofs pass by k-induction | `make formal` |
-| design review P2 | every line against the model | `token` (slice) and `onebin` (top) runs pass on the patched RTL; the slice's netlists pass every run | sign-off `bench`, `gatesim` |
-| spare cells | about 1%, a group within 250 um of every cell | slice 1.08%, 192 um; top 1.24%, 211 um | place stage, `make check-floorplan` |
-| slice, every mode and corner | 10 ns | setup +0.466 ns, hold +0.071 ns | slice sign-off, not recorded |
-| clock slew, slice | 150 ps (sign-off, typical) | 161.4 ps at `spare_5_9/CLK`, 1 of 1,829 pins | slice sign-off `clocks`, fails |
-| strict antenna deck, slice's merged GDS | no gate over 200 | two gates at 200.13 among the standard cells | `scripts/strict_antenna.sh`, fails |
+| design review P2 | every line against the model | `token` (slice) and `onebin` (top) runs pass on the patched RTL and on both netlists of the slice and of the top's third build | sign-off `bench`, `gatesim` |
+| spare cells | about 1%, a group within 250 um of every cell | slice 1.08%, 192 um; top 1.27%, 214 um | place stage, `make check-floorplan` |
+| slice, every mode and corner | 10 ns | setup +0.481 ns, hold +0.068 ns | `hemera_slice_2` sign-off |
+| clock slew, slice | 150 ps (sign-off, typical) | 85.4 ps | `hemera_slice_2` sign-off |
+| strict antenna deck, slice's merged GDS | no gate over 200 | no marker | `scripts/strict_antenna.sh` |
+| release 1.2's bench on release 2.0's netlists | fails | `revision` and `ring` fail on the synthesized and the first routed top netlist (REVISION reads 20, expected 12) | scratch `--only gatesim` |
 
 ## Release 1.2
 
@@ -141,8 +149,8 @@ Open, with no sign-off check failing on them:
 - In releases 1.0 to 1.2, the core reset is distributed by the flow's repair
   with a 30% margin, not as a planned buffered net, and the route-stage cap
   on the port registers' clock cannot bound a group that is itself the
-  latest (design review, C8). Release 2.0 plans both; its top is not yet
-  routed.
+  latest (design review, C8). Release 2.0 plans both; its top, routed in
+  the working folder, is not yet signed off (above).
 - The 0.1 ns by which extraction put release 1.0's port registers under the
   global routes' estimate, and the 0.38 ns by which the ECO stages' own
   setup reads under sign-off's, are traced in the run record Release 2.0,
@@ -222,8 +230,8 @@ with a line `N passed, N failed`. Release 1.0's flows and its function
 checks, and release 1.2's function checks, left CI with release 2.0; they
 run in `make signoff`, whose sign-off runs of `hemera_slice`, `hemera`,
 `hemera_revision` and `hemera_metal` hold every function check. It gave
-10 passed, 0 failed in 16 min 37 s on a fresh clone of commit `d99db97`
-with an empty HOME (run record Release 2.0, the first build).
+10 passed, 0 failed in 14 min 47 s on a fresh clone of commit `c368f1c`
+with an empty HOME (run record Release 2.0, closure in the working folder).
 
 The full build and sign-off, outside CI (the run record Release 1.2 gives the run times):
 
@@ -251,7 +259,10 @@ release bars on `hemera_slice` and `hemera_metal` and on `hemera_slice_2`
 and `hemera_2`, each as soon as its recorded run has ended; release 1.0's
 and 1.1's release runs stand as their run records give them. Whether one
 fresh-clone run of both lines ends within five and a half hours has not yet
-been measured. The stages can be run one at a time:
+been measured: release 1.x's line alone took 3 h 39 min at 8 threads, and
+release 2.0's line is as large. `make release-1` and `make release-2` run
+each line alone, with its release bars, after release 1.0's outline. The
+stages can be run one at a time:
 
     make synth floorplan pdn place scan cts groute droute eco final gds LEVEL=hemera_slice
     make abstract
