@@ -316,9 +316,21 @@ slow corner, 0.45 ns ahead of the top's mean of 2.052 ns, so that every
 port register stays within the plan's 2.0 ns (design review C8); release
 1.x held them at the latest group, where output hold had room. Func mode's
 output budgets carry no reference pin, so the flow, which repairs hold in
-func mode only, did not see the miss. The next build repairs output hold in
-shift mode in the ECO stage, or pads the output paths by the port group's
-lead; it is not built.
+func mode only, did not see the miss. One repair was tried and is not committed: with shift mode's output hold
+budget added to the flow's func-mode view (a flow-only ``-add_delay -min``
+against the mean arrival in ``constraints/hemera/func.sdc``) and the ECO
+stage of ``86cf6d7`` run again on the same detailed route in a scratch
+folder, repair found 126 hold endpoints instead of 93 and ``signoff
+--only slack,routing`` gave output hold in shift mode +0.112 ns, routing
+clean, and a new miss: output setup in func mode at the slow corner,
+-0.022 ns at ``echo_data[23]`` (two endpoints; +0.452 ns worst before).
+Hold repair put a delay cell of about 0.5 ns at the slow corner where 5 ps
+at the fast corner was needed, and the flow reads that setup 0.022 ns
+better than sign-off (the kit's cell Liberty against the platform's copy,
+traced in the first build's record). The window is wide enough (+0.45 ns
+of output setup against -0.005 ns of hold), so the next build repairs
+output hold in shift mode with a setup margin, or with a buffer rather
+than a delay cell.
 
 CI
 --
@@ -331,7 +343,9 @@ Open
 
 - The top's output hold in shift mode at the fast corner (-0.005 ns at
   ``echo_data[4]``, three endpoints), from the port groups' target ahead of
-  the mean; the flow does not yet repair hold in shift mode.
+  the mean; the flow does not yet repair hold in shift mode, and the one
+  repair tried (above) traded it for a func-mode output setup miss of
+  -0.022 ns.
 - The top's ECO and final stages of ``86cf6d7`` ran only in a scratch
   folder; the working folder's stages were not rebuilt after that commit,
   and no recorded sign-off of ``hemera_2`` exists.
