@@ -266,6 +266,11 @@ tap that brings its registers nearest the mean of the ungated registers
 without passing it, so that the buffers below it stop with it. In the slice
 the gate then stands beside that tap and drives its branch through one
 ``sg13g2_buf_16``, and the root's branches are padded to the latest of them.
+The slice's ECO stage moves any register that the tree builder left on an
+inner net of a tree (a net that also drives clock buffers) to the nearest
+leaf of the same root with room under the fanout limit
+(``flow/clock_leaves.tcl``): one such register saw 151 ps of clock slew at
+the typical corner against sign-off's 150 ps.
 
 **Antenna diodes.** Before global routing, an ``sg13g2_antennanp`` is placed
 at every driven SRAM input pin, and beside each input port of the slice and
