@@ -25,7 +25,7 @@ KIT_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 # A level's kind is its module, which names its constraints in every release (hemera_slice_2 is a hemera_slice).
 # SYNTH_INPUTS_<level> and STAGE_INPUTS_<level>_<stage> list the files that a stage reads beyond its own settings,
 # such as the settings that those source.
-level_kind = $(patsubst %_2,%,$(1))
+level_kind = $(patsubst %_2,%,$(patsubst %_2_1,%,$(1)))
 rtl_files = $(shell python3 flow/rtl_files.py $(1))
 sdc_files = $(wildcard constraints/common.sdc constraints/$(call level_kind,$(1))/*.sdc)
 synth_files = flow/synth.tcl flow/abc.script flow/kit.tcl flow/settings/$(1)/synth.tcl $(SYNTH_INPUTS_$(1)) $(KIT_VIEWS)
@@ -343,40 +343,68 @@ release-1 release-2:
 	$(MAKE) build/outline/outline.tcl
 	$(MAKE) signoff-$(subst release-,,$@) RELEASE_RUNS=1
 
-# Release 2.0's line: the slice, then the top on its views, the strict antenna deck on both GDS files, the own checks
-# and the hand-off
+# Release 2.0's line with release 2.1's ECOs on it: release 2.0's slice, release 2.1's slice ECO on it, release 2.0's
+# top on the first and release 2.1's top ECO on the second, then the sign-off of all four levels, the strict antenna
+# deck on every GDS file, the own checks and the hand-offs of both releases
+# The slices' recorded runs follow one another beside the top's build, the tops' recorded runs go side by side, and
+# the release bars of both 2.1 levels run together at the end.
+# With RELEASE_RUNS=1 the release bars of release 2.1's levels run after their recorded runs; those of release 2.0,
+# which its release run passed on databases of the fingerprints that the ECOs check, run as well with
+# RELEASE_2_0_BARS=1.
+RELEASE_2_0_BARS ?=
 signoff-2:
 	status=0; \
 	$(MAKE) gds routed-image LEVEL=hemera_slice_2 || exit 1; \
+	$(MAKE) build/hemera_slice_2_1/eco/eco.gds build/hemera_slice_2_1/abstract/hemera_slice.lef || exit 1; \
 	mkdir -p build/signoff build/release; \
-	signoff run signoff/hemera_slice_2.toml -j $(SIGNOFF_JOBS) --record >build/signoff/hemera_slice_2.log 2>&1 & \
-	slice=$$!; \
+	( \
+		result=0; \
+		signoff run signoff/hemera_slice_2.toml -j $(SIGNOFF_JOBS) --record >build/signoff/hemera_slice_2.log 2>&1 \
+			|| result=1; \
+		signoff run signoff/hemera_slice_2_1.toml -j $(SIGNOFF_JOBS) --record \
+			>build/signoff/hemera_slice_2_1.log 2>&1 || result=1; \
+		exit $$result \
+	) & \
+	slices=$$!; \
 	$(MAKE) abstract gds routed-image LEVEL=hemera_2 || built=1; \
-	wait $$slice || status=1; \
-	tail -n 3 build/signoff/hemera_slice_2.log; \
-	[ -z "$$built" ] || exit 1; \
-	if [ -n "$(RELEASE_RUNS)" ]; then \
-		signoff run signoff/hemera_slice_2.toml -j $(SIGNOFF_JOBS) --release --out build/release/hemera_slice_2 \
-			>build/release/hemera_slice_2.log 2>&1 & \
-		slice_release=$$!; \
-	fi; \
-	$(MAKE) strict-antenna-release-2 >build/signoff/strict_antenna_release_2.log 2>&1 & \
+	[ -n "$$built" ] || $(MAKE) build/hemera_2_1/eco/eco.gds routed-image-release-2-1 || built=1; \
+	if [ -n "$$built" ]; then wait $$slices; exit 1; fi; \
+	$(MAKE) strict-antenna-release-2 strict-antenna-release-2-1 >build/signoff/strict_antenna_release_2.log 2>&1 & \
 	strict=$$!; \
-	signoff run signoff/hemera_2.toml -j $(TOP_SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/hemera_2.toml -j $(TOP_SIGNOFF_JOBS) --record >build/signoff/hemera_2.log 2>&1 & \
+	top=$$!; \
+	wait $$slices || status=1; \
+	tail -n 3 build/signoff/hemera_slice_2.log build/signoff/hemera_slice_2_1.log; \
+	signoff run signoff/hemera_2_1.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	if [ -n "$(RELEASE_RUNS)" ]; then \
-		signoff run signoff/hemera_2.toml -j $(SIGNOFF_JOBS) --release --out build/release/hemera_2 \
-			>build/release/hemera_2.log 2>&1 & \
+		signoff run signoff/hemera_slice_2_1.toml -j $(SIGNOFF_JOBS) --release \
+			--out build/release/hemera_slice_2_1 >build/release/hemera_slice_2_1.log 2>&1 & \
+		slice_release=$$!; \
+		signoff run signoff/hemera_2_1.toml -j $(SIGNOFF_JOBS) --release --out build/release/hemera_2_1 \
+			>build/release/hemera_2_1.log 2>&1 & \
 		top_release=$$!; \
 	fi; \
+	wait $$top || status=1; \
+	tail -n 3 build/signoff/hemera_2.log; \
+	if [ -n "$(RELEASE_2_0_BARS)" ]; then \
+		signoff run signoff/hemera_slice_2.toml -j $(SIGNOFF_JOBS) --release --out build/release/hemera_slice_2 \
+			>build/release/hemera_slice_2.log 2>&1 || status=1; \
+		tail -n 3 build/release/hemera_slice_2.log; \
+		signoff run signoff/hemera_2.toml -j $(SIGNOFF_JOBS) --release --out build/release/hemera_2 \
+			>build/release/hemera_2.log 2>&1 || status=1; \
+		tail -n 3 build/release/hemera_2.log; \
+	fi; \
 	$(MAKE) own-checks-release-2 || status=1; \
+	$(MAKE) own-checks-release-2-1 || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff HANDOFF_TOP=hemera_2 HANDOFF_DIR=build/handoff_2_0 || status=1; \
 	wait $$strict || status=1; \
-	tail -n 4 build/signoff/strict_antenna_release_2.log; \
+	tail -n 8 build/signoff/strict_antenna_release_2.log; \
 	if [ -n "$(RELEASE_RUNS)" ]; then \
 		wait $$slice_release || status=1; \
-		tail -n 3 build/release/hemera_slice_2.log; \
+		tail -n 3 build/release/hemera_slice_2_1.log; \
 		wait $$top_release || status=1; \
-		tail -n 3 build/release/hemera_2.log; \
+		tail -n 3 build/release/hemera_2_1.log; \
 	fi; \
 	exit $$status
 
@@ -441,3 +469,4 @@ include flow/release_2.mk
 include flow/power.mk
 include flow/formal.mk
 include flow/release_2_checks.mk
+include flow/release_2_1.mk

@@ -371,3 +371,53 @@ test or a run of release 2.0.
        line moves to a target of its own, each part is run once from a
        fresh clone, and the README says so.
      - the timed release run
+
+Review of the release 2.1 plan
+------------------------------
+
+The plan for release 2.1, the unmapped-address status bit made by a
+metal-only ECO on release 2.0's spare cells (specification, Release 2.1), was
+reviewed against the requirements, the plan and release 2.0's databases. Each
+finding is covered by a test or a run of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - An ECO that routes only the new nets and the tie nets leaves an open
+       on every existing net that gains a spare input (``frame_match``, the
+       address decode, the byte position) and a short where an old wire
+       still lands on a pin that moved, and a ``nets_rerouted`` goal
+       counted from those nets alone fails once the rest are routed.
+     - serious
+     - The mapping step lists every net whose pin list changes (new nets,
+       tie nets that lose pins, existing nets that gain a pin, the net that
+       loses a pin with its wire to it), and the ECO routes exactly those
+       nets with every other wire held. A net that reaches its loads on
+       Metal5 keeps its wires and gains a branch. Each level's goal is the
+       count of that list, written before the ECO is routed.
+     - sign-off ``routing``, ``lvs``, ``frozen`` and ``goals`` at
+       ``hemera_slice_2_1`` and ``hemera_2_1``; the ECO stage's own checks
+       (every listed net routed, the DEF equal to the start outside them,
+       the netlist changed in the mapping's pins alone)
+   * - E2
+     - The bench sends every frame with random status bits [7:1] and fails
+       any that change, so about half of the unmapped frames of the address
+       sweep, and the ``revision`` run's frames to 0x0D at the slices, would
+       fail on a correct 2.1 node.
+     - moderate
+     - The bench patch changes the ring engine's check: bit [1] as sent, or
+       set where the node is 0 to 4 and the address is unmapped there,
+       from one address map that the sweep also uses, and bits [7:2] as
+       sent. The ``revision`` run expects bit [1] at the slices' 0x0D, and
+       the ``ring`` run gains the unmapped-frame checks. No check is
+       removed or loosened.
+     - the ``ring`` and ``revision`` runs on the patched RTL and on both
+       2.1 netlists (sign-off ``bench`` and ``gatesim``); release 2.0's
+       bench failing on release 2.1's RTL (run record)

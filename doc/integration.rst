@@ -105,6 +105,34 @@ workload where release 1.0 drew 78.5 mW, and its port registers are clocked
 ahead of its registers' mean, at 1.594 to 1.854 ns at the slow corner
 (release 1.0: up to 1.890 ns), with a port skew of 0.459 ns.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with one change of function: a frame addressed
+to node 0 to 4 whose address that node does not implement comes back with
+status bit [1] set (the interface description, Control ring, gives the status
+byte), and REVISION reads 0x21. It is a metal-only ECO at both levels on
+release 2.0's final databases, made from release 2.0's spare cells, so every
+cell, fill cell and placement, the pins and their order, the outline, the
+clock tree, the scan chains and every budget on this page are release
+2.0's. Sign-off's ``frozen`` check holds them to release 2.0's database at
+each level, together with every base layer and Via4, Metal5, TopVia1,
+TopMetal1, TopVia2 and TopMetal2. The masks that differ from release 2.0's
+are Metal1 to Metal4 and Via1 to Via3, at both levels (``make
+release-2-1-masks`` lists the shapes added and removed on each, in the run
+record Release 2.1).
+
+Since the four slices share one macro, every slice instance changes, and the
+top takes the slice's views from the slice's ECO database: its LEF keeps
+release 2.0's pins, and its Liberty views and GDS are written again. The
+used spare cells leave their group's tie nets, and ``frame_match`` of the
+slice's node keeps its old wires from Metal4 up, now without a pin, so the
+Via4 and Metal5 masks stay as they were. The hand-off views of release 2.1
+are written by ``make handoff``, from ``hemera_2_1`` and
+``hemera_slice_2_1``; ``make handoff HANDOFF_TOP=hemera_2`` still writes
+release 2.0's. The spare cells left after the ECO are listed in the run
+record Release 2.1.
+
 Outline and pins
 ----------------
 

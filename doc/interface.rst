@@ -179,17 +179,98 @@ after it enters. A frame is four bytes, the first marked by the start bit.
    * - 2
      - write data, or for a read the data that the node puts in
    * - 3, status
-     - [0] served, set by the node that performed the access; other bits pass
+     - [1:0] outcome, set by the addressed node, [7:2] passed as sent
 
 A node serves a frame whose node field is its own and whose address it
-implements. A write stores byte 2. A read replaces byte 2 with the register's
-value. An apply is served only when it starts a transfer; while that node's
-previous transfer of the same kind is still pending, the frame passes
-unserved and you repeat it. A frame to an unmapped address passes unchanged. A write to a field ignores the
-bits above its width, and a read returns them as 0. A write to STATUS passes
-unserved, and a read of an apply address is served and returns 0. Send no
-frame in the first two ``ring_clk`` cycles after ``ring_rst_n`` rises, since
-the node is still held by its reset synchronizer.
+implements, which is an address in its register table below. A write stores
+byte 2. A read replaces byte 2 with the register's value. A write to a field
+ignores the bits above its width, and a read returns them as 0. An apply is
+served only when it starts a transfer. While that node's previous transfer of
+the same kind is still pending, the frame passes unserved and you repeat it. A
+write to STATUS passes unserved, and a read of an apply address is served and
+returns 0. A frame to an address that its node does not implement is never
+served, and a frame whose node field is 5 to 7 reaches no node and passes
+unchanged. Send no frame in the first two ``ring_clk`` cycles after
+``ring_rst_n`` rises, since the node is still held by its reset synchronizer.
+
+Status byte
+~~~~~~~~~~~
+
+Byte 3 tells you what became of the frame. The node that the frame names
+sets at most one of bits [1:0] and never clears a bit, so a bit that arrives
+set leaves set. Send the byte with bits [1:0] clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - meaning
+     - set by
+   * - [0]
+     - served
+     - the node that performed the read or write
+   * - [1]
+     - address not implemented at the addressed node (from release 2.1)
+     - the node named by a node field of 0 to 4, when it does not implement
+       the address in byte 1
+   * - [7:2]
+     - none
+     - no node, they pass as sent
+
+From release 2.1, a node that does not implement the address of a frame to
+its own node field sets bit [1] and leaves bit [0] clear, while bytes 0 to 2
+and bits [7:2] pass as sent. In releases 1.0 to 2.0, bit [1] passes as sent,
+like bits [7:2], and such a frame comes back unchanged. The mark depends only
+on the node field and the address, so a read or write of 0x0D at a slice node
+is marked, because REVISION exists only at node 0.
+
+Each frame comes back as follows when it is sent with bits [1:0] clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame
+     - byte 2 on return
+     - bit [0]
+     - bit [1], from release 2.1
+   * - read of an implemented address
+     - the register's value, 0 at an apply address
+     - 1
+     - 0
+   * - write to a read/write register
+     - as sent, and stored
+     - 1
+     - 0
+   * - apply that starts a transfer
+     - as sent
+     - 1
+     - 0
+   * - apply while its transfer is pending
+     - as sent
+     - 0
+     - 0
+   * - write to STATUS, or to REVISION at node 0
+     - as sent
+     - 0
+     - 0
+   * - read or write of an address that node 0 to 4 does not implement
+     - as sent
+     - 0
+     - 1
+   * - any frame with a node field of 5 to 7
+     - as sent
+     - 0
+     - 0
+
+From release 2.1 you can tell a wrong address from a busy node. A frame that
+comes back with bit [1] set names an address that its node does not
+implement, and sending it again gives the same result. A frame with both bits
+clear and a node field of 0 to 4 reached an existing register that refused
+the access. If it is an apply, its transfer was still pending, so repeat it
+(STATUS of that node shows when the transfer has ended). If it is a write to
+STATUS or REVISION, it has no effect, and repeating it changes nothing. In
+releases 1.0 to 2.0 all of these frames come back alike, and only the address
+that you sent tells them apart.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -255,7 +336,7 @@ Top registers (node 0)
    * - 0x0D
      - REVISION
      - read
-     - 0x20
+     - 0x21
      - release number, [7:4] major and [3:0] minor
 
 Reads of an apply address return 0. A write to REVISION passes unserved, as
@@ -274,6 +355,8 @@ one to STATUS does. REVISION's value in each release:
      - 0x12
    * - 2.0
      - 0x20
+   * - 2.1
+     - 0x21
 
 The start address counts scatterers (0 to 4,095) or table words (0 to 255,
 bits [7:0]).
@@ -358,7 +441,8 @@ Requests that meet
    * - several contributions on one bin
      - each is added in scatterer order, one per cycle, with saturation
    * - an apply while a transfer of its kind is pending
-     - the frame passes unserved
+     - the frame passes unserved and, from release 2.1, unmarked, and you
+       repeat it
    * - LOAD_APPLY during a load
      - the load restarts at the new target and address with beat 0
 

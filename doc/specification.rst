@@ -386,9 +386,9 @@ logic behind it is in reset.
 Control ring and registers
 --------------------------
 
-The ring's frame format, the register maps of both levels, the settings
-transfers and the outcome of every pair of requests that meet on one resource
-are in the HEMERA-RTS interface description.
+The ring's frame format and status byte, the register maps of both levels,
+the settings transfers and the outcome of every pair of requests that meet on
+one resource are in the HEMERA-RTS interface description.
 
 Releases
 --------
@@ -443,6 +443,29 @@ and every driven SRAM input and every slice input pin has an antenna diode.
 The floorplan page gives the figures. The change is a set of patches under
 ``eco/release_2/``, applied after those of releases 1.1 and 1.2, and its
 levels are ``hemera_slice_2`` and ``hemera_2``.
+
+Release 2.1 marks a frame that is addressed to a node but names an address
+that the node does not implement. For a node field of 0 to 4, that node sets
+bit [1] of the status byte and leaves bit [0] clear, so you can tell a wrong
+address from an apply that must be repeated or a write to a read-only
+register, which still pass unserved and unmarked. REVISION reads 0x21 (major
+release 2, minor release 1). Ports, register maps, cycle counts and the rest
+of the function stay those of release 2.0. The HEMERA-RTS interface
+description gives the status byte and the outcome of each frame. Every slice
+instance changes, since the four share one macro.
+
+Release 2.1 is a metal-only ECO at both levels on release 2.0's final
+databases, and its levels are ``hemera_slice_2_1`` and ``hemera_2_1``. Each
+register block tells its node whether the address is mapped, and the node adds
+the mark to bit [1] on its way into the output register, so no register is
+added. The new logic and REVISION's bit 0 are built from spare gates that
+release 2.0 placed for such a change, connected in Metal1 to Metal4 and Via1
+to Via3. No cell is added, removed, resized or moved, so the placement, the
+pins, the scan chains and the clock tree stay those of release 2.0 at both
+levels, as do the base layers and every mask from Via4 up. Metal1 to Metal4
+and Via1 to Via3 may differ from release 2.0's, and the run record of release
+2.1 lists the masks that changed. The change is a patch under
+``eco/release_2_1/``, applied after those of release 2.0.
 
 Floorplan and clocking
 ----------------------

@@ -5,7 +5,8 @@ set corner $::env(CORNER)
 set source_stage $::env(SOURCE_STAGE)
 read_stage $source_stage
 read_timing_views $corner
-if {$source_stage eq "final"} {
+set routed [expr {$source_stage in {final eco}}]
+if {$routed} {
     set ::clock_tree_built 1
 }
 read_constraints
@@ -17,7 +18,7 @@ if {$corner eq [lindex $kit_corners end]} {
 }
 
 # Annotate the wires, extracted once routed
-if {$source_stage eq "final"} {
+if {$routed} {
     # Read the extraction back from its SPEF, since extract_parasitics alone leaves the timer without wires
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $kit_platform/IHP_rcx_patterns.rules

@@ -6,7 +6,7 @@ set level $::env(LEVEL)
 source flow/settings/$level/synth.tcl
 
 # Module of the level, the same for each release of it (hemera_slice_2 builds hemera_slice)
-set kind [regsub {_2$} $level {}]
+set kind [regsub {_2(_1)?$} $level {}]
 
 set out $::env(STAGE_DIR)
 set cell_lib $kit_cell_lib(slow)

@@ -33,22 +33,22 @@ tally() {
     fi
 }
 
-# Patch the released sources for release 2.0
-step sources make release-2-sources
+# Patch the released sources for releases 2.0 and 2.1
+step sources make release-2-sources release-2-1-sources
 tally sources $?
 
-# Check the slice's function, while the flow places it and stitches its chains
-step function_hemera_slice_2 signoff run signoff/hemera_slice_2.toml --only lock,design,bench,coverage,mutants \
-    -j 6 --out build/signoff/ci_function_hemera_slice_2 &
+# Check release 2.1's slice function, while the flow places release 2.0's slice and stitches its chains
+step function_hemera_slice_2_1 signoff run signoff/hemera_slice_2_1.toml --only lock,design,bench,coverage,mutants \
+    -j 6 --out build/signoff/ci_function_hemera_slice_2_1 &
 function_job=$!
 step flow make ci-flow THREADS=8
 tally flow $?
 wait "$function_job"
-tally function_hemera_slice_2 $?
+tally function_hemera_slice_2_1 $?
 
-# Check the top's function, while the top is placed, stitched and checked on the placed slice's views
-step function_hemera_2 signoff run signoff/hemera_2.toml --only lock,design,bench,coverage,mutants -j 6 \
-    --out build/signoff/ci_function_hemera_2 &
+# Check release 2.1's top function, while the top is placed, stitched and checked on the placed slice's views
+step function_hemera_2_1 signoff run signoff/hemera_2_1.toml --only lock,design,bench,coverage,mutants -j 6 \
+    --out build/signoff/ci_function_hemera_2_1 &
 function_job=$!
 step floorplan_hemera_2 make scan check-floorplan LEVEL=hemera_2 STAGE=scan THREADS=8 ABSTRACT_SOURCE=place
 tally floorplan_hemera_2 $?
@@ -60,6 +60,8 @@ step four_state make four-state
 tally four_state $?
 step four_state_release_2 make four-state-release-2
 tally four_state_release_2 $?
+step four_state_release_2_1 make four-state-release-2-1
+tally four_state_release_2_1 $?
 
 # Hold each level's constraints to the limits before routing
 step early_hemera_slice_2 signoff run signoff/hemera_slice_2.toml --early build/hemera_slice_2/scan/scan.odb \
@@ -70,7 +72,7 @@ step early_hemera_2 signoff run signoff/hemera_2.toml --early build/hemera_2/sca
 tally early_hemera_2 $?
 
 wait "$function_job"
-tally function_hemera_2 $?
+tally function_hemera_2_1 $?
 
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"

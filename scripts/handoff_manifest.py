@@ -103,7 +103,7 @@ def spef_design(path):
 
 def sources(args):
     """Database folder, file stem and sign-off run of each level."""
-    return {"hemera_slice": (f"build/{args.slice_run}/final", "final", args.slice_run),
+    return {"hemera_slice": (args.slice_dir or f"build/{args.slice_run}/final", args.slice_stem, args.slice_run),
             "hemera": (args.top_dir, args.top_stem, args.top_run)}
 
 
@@ -504,6 +504,8 @@ def main():
     parser.add_argument("--top-stem", default="final", help="name of the top's database files without suffix")
     parser.add_argument("--top-run", default="hemera", help="sign-off run of the top's database")
     parser.add_argument("--slice-run", default="hemera_slice", help="level and sign-off run of the slice's database")
+    parser.add_argument("--slice-dir", help="folder of the slice's database, build/SLICE_RUN/final by default")
+    parser.add_argument("--slice-stem", default="final", help="name of the slice's database files without suffix")
     parser.add_argument("--out", help="hand-off folder being written")
     args = parser.parse_args()
     if args.step != "inputs" and not args.out:

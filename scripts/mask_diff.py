@@ -5,9 +5,10 @@ Both files are streamed from DEFs of one top cell over the same cell libraries, 
 top cell: its own shapes and its instances (routing vias are cells of their own). The script checks that every other
 cell is the same in both files, then lists for each drawn layer the shapes that the second file adds and removes in the
 top cell, with an instance counted on each layer of its cell. Layers named with --keep must not differ. It fails on a
-file that cannot be read, on a changed child cell, or on a changed kept layer.
+file that cannot be read, on a changed child cell other than a hardened block named with --block (whose own files are
+compared on their own), or on a changed kept layer.
 
-usage: mask_diff.py OLD.gds NEW.gds [--keep LAYER...]
+usage: mask_diff.py OLD.gds NEW.gds [--keep LAYER...] [--block CELL...]
 """
 
 import argparse
@@ -74,6 +75,7 @@ def main():
     parser.add_argument("old")
     parser.add_argument("new")
     parser.add_argument("--keep", nargs="*", default=[])
+    parser.add_argument("--block", nargs="*", default=[])
     args = parser.parse_args()
     names = [name for name, _, _ in LAYERS]
     for name in args.keep:
@@ -89,6 +91,9 @@ def main():
         print(f"mask_diff: cell {name} is in one file only")
     changed_cells = [name for name in sorted(set(old_cells) & set(new_cells))
                      if cell_digest(old_layout, old_cells[name]) != cell_digest(new_layout, new_cells[name])]
+    for name in [name for name in changed_cells if name in args.block]:
+        print(f"mask_diff: block {name} differs, compared on its own")
+    changed_cells = [name for name in changed_cells if name not in args.block]
     for name in changed_cells:
         print(f"mask_diff: ERROR: cell {name} differs")
         failed = True

@@ -1,0 +1,3 @@
+# Range slice floorplan settings, release 2.1 (release 2.0's)
+
+source flow/settings/hemera_slice_2/floorplan.tcl
