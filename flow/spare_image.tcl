@@ -11,13 +11,14 @@ close $source
 set source [open $::env(IMAGE_MAPPING)]
 set boxes {}
 foreach line [split [read $source] "\n"] {
-    set line [string trim [lindex [split $line #] 0]]
-    if {$line eq {}} {
+    set fields [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+    if {$fields eq {}} {
         continue
     }
-    set inst [$block findInst [lindex $line 0]]
+    set name [lindex $fields 0]
+    set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-        puts "ERROR: no instance [lindex $line 0] in $::env(IMAGE_DB)"
+        puts "ERROR: no instance $name in $::env(IMAGE_DB)"
         exit 1
     }
     lappend boxes [$inst getBBox]
@@ -32,7 +33,7 @@ set x_max [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin
 set y_max [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin}]
 set area [lmap value [list $x_min $y_min $x_max $y_max] {ord::dbu_to_microns $value}]
 
-# Highlight new nets in one colour and existing ones in another, over the masks that the ECO keeps hidden
+# Highlight new nets in one colour and existing ones in another over the cells, with every other wire hidden
 gui::clear_highlights -1
 foreach name $nets {
     if {[$block findNet $name] eq "NULL"} {
@@ -45,6 +46,9 @@ set options {}
 foreach {control visible} {
     Nets/Power false
     Nets/Ground false
+    Nets/Signal false
+    Nets/Clock false
+    Nets/Reset false
     Layers/Metal5 false
     Layers/TopMetal1 false
     Layers/TopMetal2 false
