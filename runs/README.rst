@@ -382,6 +382,24 @@ without the SRAMs and the slices.
      - 0
      - DRC and LVS clean
      - 393,886
+   * - release 2.1, slice ECO on release 2.0's release-run database, working folder (``f4d0475`` flow)
+     - slice
+     - metal-only ECO, sign-off (not recorded): every check but ``record``
+     - +0.481
+     - 0
+     - +0.068
+     - 0
+     - router 0 violations; DRC and LVS clean; 15 nets rerouted
+     - 379,836
+   * - release 2.1, top ECO on release 2.0's release-run database, working folder (``f4d0475`` flow)
+     - top
+     - metal-only ECO, sign-off (not recorded): every check but ``record`` and ``levels``
+     - +0.235
+     - 0
+     - +0.059
+     - 0
+     - router 0 violations; DRC and LVS clean; 18 nets rerouted
+     - 393,886
 
 The area of the first two placements is the synthesis estimate of the cells
 as the floorplan holds them. The records behind these rows are the pages on
@@ -391,8 +409,8 @@ on the top's tree and routing, on the first full sign-off, on the top's
 clock tree as planned trunks, on the second full sign-off, on the release
 run, on release 1.0, on release 1.1, on release 1.2, on release 1.0's power
 by group and unit, on release 2.0's first build, on release 2.0's
-closure in the working folder and on release 2.0's release run, in this
-folder. The slice of the release is the slice of the first
+closure in the working folder, on release 2.0's release run and on release
+2.1, in this folder. The slice of the release is the slice of the first
 release candidate: rebuilt after the clock stage's change, it gave the same
 database byte for byte.
 
@@ -470,5 +488,23 @@ The bench runs of the same period:
    * - ``bash .ci/run`` on a fresh clone, empty HOME, machine otherwise idle
      - ``790f1ad``
      - 10 passed, 0 failed in 13 min 26 s
+     -
+     -
+   * - ``signoff --only lock,design,bench,coverage,mutants``, release 2.1 slice and top
+     - working tree before ``f4d0475``
+     - 12 of 12 runs pass at each level; mutants 27/30 and 19/20, 30/30 and
+       18/20; lines 99.8% and 99.9%, branches 99.5% and 99.2%
+     - 4,120
+     - 4,220
+   * - release 2.0's bench on release 2.1's RTL and netlists, ``ring`` and ``revision``
+     - ``f4d0475`` flow, working folder
+     - both fail on the RTL, on the slice's two netlists (``ring``) and on the
+       top's two netlists (REVISION reads 21, expected 20; node 0's unmapped
+       frames marked)
+     -
+     -
+   * - ``bash .ci/run`` on a fresh clone, empty HOME
+     - ``5d2b022``
+     - 11 passed, 0 failed in 16 min 17 s, beside the top's sign-off
      -
      -

@@ -10,6 +10,35 @@ range-slice partition with three SRAMs each.
 
 <img src="runs/hemera_routed.png" width="480" alt="Routed top, release 1.0, which releases 1.1 and 1.2 keep but for their ECO cells and wires">
 
+## Release 2.1
+
+Release 2.1 marks a frame addressed to node 0 to 4 whose address that node
+does not implement: it comes back with status bit [1] set and bit [0] clear,
+so that software can tell a wrong address from a busy node (interface
+description, Status byte). REVISION reads 0x21. It is a metal-only ECO at
+both levels on release 2.0's final databases, made from release 2.0's spare
+cells: 6 spare cells at the slice and 7 at the top, no cell added, removed,
+resized or moved, and every base layer and every mask from Via4 up as in
+release 2.0 (specification, Releases; run record Release 2.1). Its patches,
+mappings and start fingerprints are in `eco/release_2_1/`, its levels
+`hemera_slice_2_1` and `hemera_2_1`, and its `nets_rerouted` goals, 15 and
+18, the counts of the nets whose pin list each mapping changes, written
+before the ECOs were routed. Release 2.0's power goals carry over.
+
+**Release 2.1 is not signed off yet.** Its flow and its sign-off
+configurations are complete. In the working folder, on release 2.0's
+databases from release 2.0's release run, every sign-off check passed at
+both levels but those that need a recorded run (`record`, and the top's
+`levels`, which reads the slice's verdict): 0 cells added, removed, resized
+and moved, 15 and 18 nets rerouted, power 12.392 and 72.014 mW, setup +0.481
+and +0.235 ns, hold +0.068 and +0.059 ns, and `drc`, `lvs` and `frozen`
+clean. The strict antenna deck found no marker on either merged GDS, and
+every own check on the top passed (run record Release 2.1). The release run,
+one `make release-2` and one `make release-1` from fresh clones of one
+commit, has not been made, so release 2.0 remains the signed-off release.
+
+<img src="runs/hemera_2_1_eco.png" width="240" alt="Nets that release 2.1's ECO changed at the top, new nets in one colour and existing ones in another">
+
 ## Release 2.0
 
 Release 2.0 is commit `37ab62c`. It is a full-layer rebuild of both levels
@@ -175,6 +204,18 @@ Open, with no sign-off check failing on them:
   release run of `d84b719` recorded no fingerprint.
 - The bench's `revision` run reads the pulses of the `ring_reset` case, since
   a patch to the bench cannot add a case folder.
+- Release 2.1's unmapped-frame checks run inside the `ring` run, since each
+  level already has the twelve runs that sign-off takes; `+test=unmapped`
+  runs them alone outside sign-off. A frame start in byte 3's place, which
+  the RTL never marks, is not sent by the bench.
+- Release 2.1's REVISION is not a pin moved between its two tie nets, as the
+  plan assumed: release 2.0's synthesis shares the low tie's product among
+  seven bits, so bit 0 ORs the 0x0D decode into its read term through three
+  spare cells (run record Release 2.1). At the slice, `frame_match` keeps its
+  old Metal4 to Metal5 wires from release 2.0 without a pin, so that those
+  masks do not change.
+- Release 2.1's ECO scripts repeat parts of release 1.2's, which were left as
+  released.
 
 ## RTL freeze
 
@@ -209,7 +250,8 @@ judges every check that it names. The flow also needs Yosys with `read_slang`,
 OpenROAD with OpenSTA (`sta`), KLayout's Python module (`$PYTHON_EXE`),
 Icarus Verilog, Verilator 5, Python 3, Tcl, GNU make, the IHP SG13G2 kit in
 `$PDK_ROOT` and the IHP platform files of OpenROAD-flow-scripts in
-`$FLOW_HOME`, read in place, GNU patch for the sources of releases 1.1, 1.2 and 2.0, and SymbiYosys (`sby`) with z3 for the clock gates' proofs. CI
+`$FLOW_HOME`, read in place, GNU patch for the sources of releases 1.1 to 2.1,
+and SymbiYosys (`sby`) with z3 for the clock gates' proofs. CI
 installs make, Python 3, git, patch, Icarus and z3 when they are missing.
 
 ## Use
@@ -218,22 +260,21 @@ The test command, which CI runs:
 
     make ci
 
-It patches the released sources for release 2.0 and runs the lock, design,
-bench, coverage and mutant checks of `hemera_slice_2` and `hemera_2`,
-release 2.0's slice through placement and scan with its floorplan and chain
-check and their planted faults (after release 1.0's two syntheses, which
-give the outline that release 2.0 keeps), the top's placement, scan and
-check on the placed slice's views, the formal proofs of the clock gates,
-the four-state reset simulation of the released and the patched RTL, and
-`signoff run --early` on both stitched databases of release 2.0. It ends
-with a line `N passed, N failed`. Release 1.0's flows and its function
-checks, and release 1.2's function checks, left CI with release 2.0; they
-run in `make signoff`, whose sign-off runs of `hemera_slice`, `hemera`,
-`hemera_revision` and `hemera_metal` hold every function check. It gave
-10 passed, 0 failed in 14 min 47 s on a fresh clone of commit `c368f1c`
-with an empty HOME (run record Release 2.0, closure in the working folder),
-and in 16 min on a fresh clone of `37ab62c`, under `nice` beside both
-release lines (run record Release 2.0, the release run).
+It patches the released sources for releases 2.0 and 2.1 and runs the lock,
+design, bench, coverage and mutant checks of release 2.1's levels,
+`hemera_slice_2_1` and `hemera_2_1`, release 2.0's slice through placement
+and scan with its floorplan and chain check and their planted faults (after
+release 1.0's two syntheses, which give the outline that release 2.0 keeps),
+the top's placement, scan and check on the placed slice's views, the formal
+proofs of the clock gates, the four-state reset simulation of the released
+RTL and of release 2.0's and 2.1's patched RTL, and `signoff run --early` on
+both stitched databases of release 2.0. It ends with a line `N passed, N
+failed`. Release 2.0's function checks left CI with release 2.1 (its
+sign-off runs in `make release-2` hold them), as release 1.0's and 1.2's
+had left it with release 2.0. It gave 11 passed, 0 failed in 16 min 17 s on
+a fresh clone of commit `5d2b022` with an empty HOME, beside the top's
+sign-off and the strict antenna deck, and in 14 min 4 s on a copy of the
+working tree before that commit, on six cores (run record Release 2.1).
 
 The full build and sign-off, outside CI (the run records Release 1.2 and Release 2.0, the release run, give the run times):
 
@@ -248,22 +289,29 @@ of release 1.1 on that database (`signoff/hemera_revision.toml`) and the
 metal ECO of release 1.2 on release 1.1's (`signoff/hemera_metal.toml`) and
 signs both off, runs the own checks on the three tops (`make own-checks`,
 `make own-checks-revision`, `make own-checks-metal`) and writes release
-1.2's hand-off views into `build/handoff_1_2`. The 2.0 line (`make
-signoff-2`) builds `hemera_slice_2` to GDS and signs it off, builds
-`hemera_2` on its views and signs it off, runs the stricter antenna deck on
-both merged GDS files (`make strict-antenna-release-2`, which fails on a
-gate over 200), the own checks on release 2.0's top (`make
-own-checks-release-2`) and writes release 2.0's hand-off views (`make
-handoff`; `HANDOFF_TOP=hemera_metal`, `hemera_revision` and `hemera` give
-those of releases 1.2, 1.1 and 1.0). Each recorded run writes its figures to
-`runs/signoff.csv`. `make release` does all that and runs sign-off with its
-release bars on `hemera_slice` and `hemera_metal` and on `hemera_slice_2`
-and `hemera_2`, each as soon as its recorded run has ended; release 1.0's
-and 1.1's release runs stand as their run records give them. `make
-release-1` and `make release-2` run each line alone, with its release bars,
-after release 1.0's outline. Release 2.0 was signed off with those two, side
-by side on two fresh clones of one commit (the 1.x line under `nice`): 3 h
-30 min for release 2.0's line, 3 h 59 min for the 1.x line, 4 h 0 min for
+1.2's hand-off views into `build/handoff_1_2`. The 2.x line (`make
+signoff-2`) builds `hemera_slice_2` to GDS, runs release 2.1's slice ECO on
+it (after comparing the database's fingerprint with release 2.0's), builds
+`hemera_2` on release 2.0's slice views and runs release 2.1's top ECO on it,
+signs off `hemera_slice_2` and `hemera_slice_2_1` one after the other beside
+the top's build and `hemera_2` and `hemera_2_1` side by side, runs the
+stricter antenna deck on all four merged GDS files (`make
+strict-antenna-release-2 strict-antenna-release-2-1`, which fail on a gate
+over 200), the own checks on both tops (`make own-checks-release-2`, `make
+own-checks-release-2-1`) and writes the hand-off views of release 2.1 into
+`build/handoff` and of release 2.0 into `build/handoff_2_0` (`make handoff`;
+`HANDOFF_TOP=hemera_2`, `hemera_metal`, `hemera_revision` and `hemera` give
+those of releases 2.0, 1.2, 1.1 and 1.0). Each recorded run writes its
+figures to `runs/signoff.csv`. `make release` does all that and runs sign-off
+with its release bars on `hemera_slice` and `hemera_metal` and on
+`hemera_slice_2_1` and `hemera_2_1`, each after its recorded run; release
+2.0's release bars, which its release run passed on databases of the
+fingerprints that the ECOs check, run too with `RELEASE_2_0_BARS=1`, and
+release 1.0's and 1.1's release runs stand as their run records give them.
+`make release-1` and `make release-2` run each line alone, with its release
+bars, after release 1.0's outline. Release 2.0 was signed off with those two,
+side by side on two fresh clones of one commit (the 1.x line under `nice`):
+3 h 30 min for release 2.0's line, 3 h 59 min for the 1.x line, 4 h 0 min for
 both. One `make release` of both lines in one folder was not timed. The
 stages can be run one at a time:
 
@@ -274,6 +322,7 @@ stages can be run one at a time:
     make metal-sources metal-synth metal-eco metal-gds metal-masks metal-image
     make release-2-sources formal four-state-release-2
     make gds LEVEL=hemera_slice_2 && make abstract gds LEVEL=hemera_2
+    make release-2-1-sources release-2-1-mapping release-2-1-eco release-2-1-gds release-2-1-masks
 
 `make strict-antenna-metal` runs the stricter antenna deck of the sign-off
 guide on release 1.2's GDS to its end, outside `make signoff`.
