@@ -426,6 +426,9 @@ folder):
      - PASS
    * - strict antenna deck on each merged GDS, run to its end
      - 0 markers on the slice (11 min) and on the top (25 min)
+   * - hand-off (``make handoff``, release 2.1 by default)
+     - written from both ECO databases, sign-off's parasitics and the flat
+       reports; every input and report section checked
 
 Release 2.0's bench on the top's netlists (``--only gatesim`` on a scratch
 configuration pairing it with ``hemera_2_1``'s synthesis and ECO netlists)::
