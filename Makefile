@@ -343,9 +343,11 @@ release-1 release-2:
 	$(MAKE) build/outline/outline.tcl
 	$(MAKE) signoff-$(subst release-,,$@) RELEASE_RUNS=1
 
-# Release 2.0's line with release 2.1's ECOs on it: release 2.0's slice, release 2.1's slice ECO on it, release 2.0's
-# top on the first and release 2.1's top ECO on the second, then the sign-off of all four levels, the strict antenna
-# deck on every GDS file, the own checks and the hand-offs of both releases
+# Release 2.0's line with release 2.1's ECOs on it: release 2.1's patched sources and their syntheses (the references
+# of its sign-off's rtl and equiv checks), release 2.0's slice, release 2.1's slice ECO on it, release 2.0's top on the
+# first and release 2.1's top ECO on the second, then the sign-off of all four levels, the strict antenna deck on
+# every GDS file, the own checks, the hand-offs of both releases and the masks that release 2.1 changes
+# The sources are made in a make of their own, since the syntheses' file lists are read from the patched folder.
 # The slices' recorded runs follow one another beside the top's build, the tops' recorded runs go side by side, and
 # the release bars of both 2.1 levels run together at the end.
 # With RELEASE_RUNS=1 the release bars of release 2.1's levels run after their recorded runs; those of release 2.0,
@@ -354,6 +356,8 @@ release-1 release-2:
 RELEASE_2_0_BARS ?=
 signoff-2:
 	status=0; \
+	$(MAKE) release-2-1-sources || exit 1; \
+	$(MAKE) -j 2 build/hemera_slice_2_1/synth/netlist.v build/hemera_2_1/synth/netlist.v || exit 1; \
 	$(MAKE) gds routed-image LEVEL=hemera_slice_2 || exit 1; \
 	$(MAKE) build/hemera_slice_2_1/eco/eco.gds build/hemera_slice_2_1/abstract/hemera_slice.lef || exit 1; \
 	mkdir -p build/signoff build/release; \
@@ -398,6 +402,7 @@ signoff-2:
 	$(MAKE) own-checks-release-2-1 || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) handoff HANDOFF_TOP=hemera_2 HANDOFF_DIR=build/handoff_2_0 || status=1; \
+	$(MAKE) release-2-1-masks || status=1; \
 	wait $$strict || status=1; \
 	tail -n 8 build/signoff/strict_antenna_release_2.log; \
 	if [ -n "$(RELEASE_RUNS)" ]; then \

@@ -290,7 +290,9 @@ metal ECO of release 1.2 on release 1.1's (`signoff/hemera_metal.toml`) and
 signs both off, runs the own checks on the three tops (`make own-checks`,
 `make own-checks-revision`, `make own-checks-metal`) and writes release
 1.2's hand-off views into `build/handoff_1_2`. The 2.x line (`make
-signoff-2`) builds `hemera_slice_2` to GDS, runs release 2.1's slice ECO on
+signoff-2`) patches release 2.1's sources and synthesizes them (the
+references of its levels' `rtl` and `equiv` checks), builds `hemera_slice_2`
+to GDS, runs release 2.1's slice ECO on
 it (after comparing the database's fingerprint with release 2.0's), builds
 `hemera_2` on release 2.0's slice views and runs release 2.1's top ECO on it,
 signs off `hemera_slice_2` and `hemera_slice_2_1` one after the other beside
@@ -301,7 +303,8 @@ over 200), the own checks on both tops (`make own-checks-release-2`, `make
 own-checks-release-2-1`) and writes the hand-off views of release 2.1 into
 `build/handoff` and of release 2.0 into `build/handoff_2_0` (`make handoff`;
 `HANDOFF_TOP=hemera_2`, `hemera_metal`, `hemera_revision` and `hemera` give
-those of releases 2.0, 1.2, 1.1 and 1.0). Each recorded run writes its
+those of releases 2.0, 1.2, 1.1 and 1.0) and compares the masks of both 2.1
+levels with release 2.0's (`make release-2-1-masks`). Each recorded run writes its
 figures to `runs/signoff.csv`. `make release` does all that and runs sign-off
 with its release bars on `hemera_slice` and `hemera_metal` and on
 `hemera_slice_2_1` and `hemera_2_1`, each after its recorded run; release
