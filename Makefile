@@ -348,8 +348,9 @@ release-1 release-2:
 # first and release 2.1's top ECO on the second, then the sign-off of all four levels, the strict antenna deck on
 # every GDS file, the own checks, the hand-offs of both releases and the masks that release 2.1 changes
 # The sources are made in a make of their own, since the syntheses' file lists are read from the patched folder.
-# The slices' recorded runs follow one another beside the top's build, the tops' recorded runs go side by side, and
-# the release bars of both 2.1 levels run together at the end.
+# The slices' recorded runs follow one another beside the top's build, the tops' recorded runs go side by side once
+# both have ended (a top's run reads its slice's report, which a slice's run empties while it runs), and the release
+# bars of both 2.1 levels run together at the end.
 # With RELEASE_RUNS=1 the release bars of release 2.1's levels run after their recorded runs; those of release 2.0,
 # which its release run passed on databases of the fingerprints that the ECOs check, run as well with
 # RELEASE_2_0_BARS=1.
@@ -375,10 +376,10 @@ signoff-2:
 	if [ -n "$$built" ]; then wait $$slices; exit 1; fi; \
 	$(MAKE) strict-antenna-release-2 strict-antenna-release-2-1 >build/signoff/strict_antenna_release_2.log 2>&1 & \
 	strict=$$!; \
-	signoff run signoff/hemera_2.toml -j $(TOP_SIGNOFF_JOBS) --record >build/signoff/hemera_2.log 2>&1 & \
-	top=$$!; \
 	wait $$slices || status=1; \
 	tail -n 3 build/signoff/hemera_slice_2.log build/signoff/hemera_slice_2_1.log; \
+	signoff run signoff/hemera_2.toml -j $(TOP_SIGNOFF_JOBS) --record >build/signoff/hemera_2.log 2>&1 & \
+	top=$$!; \
 	signoff run signoff/hemera_2_1.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	if [ -n "$(RELEASE_RUNS)" ]; then \
 		signoff run signoff/hemera_slice_2_1.toml -j $(SIGNOFF_JOBS) --release \
