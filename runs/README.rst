@@ -400,6 +400,33 @@ without the SRAMs and the slices.
      - 0
      - router 0 violations; DRC and LVS clean; 18 nets rerouted
      - 393,886
+   * - release 2.1, release run of ``0cd4865`` (fresh clone, ``make release-2``)
+     - slice
+     - recorded sign-off FAIL: release 2.1's sources and syntheses never made (every layout check passed)
+     -
+     -
+     -
+     -
+     - ECO database equal to the working folder's
+     - 379,836
+   * - release 2.1, ``make release-2`` of ``ae5213b`` resumed in that clone, stages reused
+     - slice
+     - sign-off, recorded, SIGNOFF PASS (30 passed)
+     - +0.481
+     - 0
+     - +0.068
+     - 0
+     - DRC and LVS clean; 15 nets rerouted, 0/0/0/0 cells
+     - 379,836
+   * - release 2.1, ``make release-2`` of ``ae5213b`` resumed in that clone, stages reused
+     - top
+     - sign-off, recorded, SIGNOFF PASS (31 passed); ``hemera_2`` run again by hand after the slice's run
+     - +0.235
+     - 0
+     - +0.059
+     - 0
+     - DRC and LVS clean; 18 nets rerouted, 0/0/0/0 cells
+     - 393,886
 
 The area of the first two placements is the synthesis estimate of the cells
 as the floorplan holds them. The records behind these rows are the pages on
@@ -409,8 +436,8 @@ on the top's tree and routing, on the first full sign-off, on the top's
 clock tree as planned trunks, on the second full sign-off, on the release
 run, on release 1.0, on release 1.1, on release 1.2, on release 1.0's power
 by group and unit, on release 2.0's first build, on release 2.0's
-closure in the working folder, on release 2.0's release run and on release
-2.1, in this folder. The slice of the release is the slice of the first
+closure in the working folder, on release 2.0's release run, on release
+2.1 and on release 2.1's first release run, in this folder. The slice of the release is the slice of the first
 release candidate: rebuilt after the clock stage's change, it gave the same
 database byte for byte.
 

@@ -29,6 +29,21 @@ hemera_2,setup_slack_ns,0.235558
 hemera_2,synth_cells,17990
 hemera_2,timed_endpoints,12420
 hemera_2,wire_length_um,1.73791e+06
+hemera_2_1,bench_echo_latency_cycles,4220
+hemera_2_1,bench_pulse_cycles,4120
+hemera_2_1,cell_area_um2,393886
+hemera_2_1,core_area_um2,7.1674e+06
+hemera_2_1,die_area_um2,7.58675e+06
+hemera_2_1,excepted_endpoints,1384
+hemera_2_1,exceptions,10
+hemera_2_1,hold_slack_ns,0.059206
+hemera_2_1,max_delays_ns,10
+hemera_2_1,period_ns,10
+hemera_2_1,power_mw,72.0136
+hemera_2_1,setup_slack_ns,0.235417
+hemera_2_1,synth_cells,18002
+hemera_2_1,timed_endpoints,12420
+hemera_2_1,wire_length_um,1.73944e+06
 hemera_metal,bench_echo_latency_cycles,4220
 hemera_metal,bench_pulse_cycles,4120
 hemera_metal,cell_area_um2,373917
@@ -89,3 +104,18 @@ hemera_slice_2,setup_slack_ns,0.481074
 hemera_slice_2,synth_cells,29854
 hemera_slice_2,timed_endpoints,8228
 hemera_slice_2,wire_length_um,1.35973e+06
+hemera_slice_2_1,bench_echo_latency_cycles,4220
+hemera_slice_2_1,bench_pulse_cycles,4120
+hemera_slice_2_1,cell_area_um2,379836
+hemera_slice_2_1,core_area_um2,1.10928e+06
+hemera_slice_2_1,die_area_um2,1.1302e+06
+hemera_slice_2_1,excepted_endpoints,758
+hemera_slice_2_1,exceptions,10
+hemera_slice_2_1,hold_slack_ns,0.068208
+hemera_slice_2_1,max_delays_ns,10
+hemera_slice_2_1,period_ns,10
+hemera_slice_2_1,power_mw,12.3919
+hemera_slice_2_1,setup_slack_ns,0.481009
+hemera_slice_2_1,synth_cells,29782
+hemera_slice_2_1,timed_endpoints,8228
+hemera_slice_2_1,wire_length_um,1.36135e+06

@@ -25,17 +25,26 @@ mappings and start fingerprints are in `eco/release_2_1/`, its levels
 18, the counts of the nets whose pin list each mapping changes, written
 before the ECOs were routed. Release 2.0's power goals carry over.
 
-**Release 2.1 is not signed off yet.** Its flow and its sign-off
-configurations are complete. In the working folder, on release 2.0's
-databases from release 2.0's release run, every sign-off check passed at
-both levels but those that need a recorded run (`record`, and the top's
-`levels`, which reads the slice's verdict): 0 cells added, removed, resized
-and moved, 15 and 18 nets rerouted, power 12.392 and 72.014 mW, setup +0.481
+**Release 2.1 is not signed off yet.** The first release run, `make
+release-2 THREADS=8` on a fresh clone of `0cd4865`, rebuilt release 2.0's
+databases to their recorded fingerprints and ran both ECOs to databases
+equal byte for byte to the working folder's, but failed `hemera_slice_2_1`'s
+sign-off: the line never made release 2.1's patched sources and their
+syntheses. `ae5213b` makes them; run again in the same clone with every
+build stage reused, the line found a race between the top's and the slice's
+recorded runs, which `a161633` removes. With `hemera_2`'s run made again
+after the slice's, that clone gave SIGNOFF PASS at `hemera_slice_2`,
+`hemera_2`, `hemera_slice_2_1` and `hemera_2_1` (all four recorded in
+`runs/signoff.csv`): 0 cells added, removed, resized and moved, 15 and 18
+nets rerouted (goals 15 and 18), power 12.392 and 72.014 mW, setup +0.481
 and +0.235 ns, hold +0.068 and +0.059 ns, and `drc`, `lvs` and `frozen`
-clean. The strict antenna deck found no marker on either merged GDS, and
-every own check on the top passed (run record Release 2.1). The release run,
-one `make release-2` and one `make release-1` from fresh clones of one
-commit, has not been made, so release 2.0 remains the signed-off release.
+clean, with the release bars of both 2.1 levels, no strict antenna marker
+on any of the four merged GDS files and every own check on both tops passed
+(run record Release 2.1, the first release run). `make release-1
+THREADS=8` on a second fresh clone of `0cd4865` passed as before, in 4 hours
+34 minutes. Since that was not one `make release-2` from a fresh clone, the release run is
+still to be made on a commit with both fixes, and release 2.0 remains the
+signed-off release.
 
 <img src="runs/hemera_2_1_eco.png" width="240" alt="Nets that release 2.1's ECO changed at the top, new nets in one colour and existing ones in another">
 
