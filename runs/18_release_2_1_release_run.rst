@@ -153,6 +153,13 @@ hand-off was written. ``ae5213b`` and ``a161633`` change only ``make
 signoff-2``'s recipe and documents, which ``make release-1`` does not run,
 but this run is of ``0cd4865``, not of the commit of a release run to come.
 
+CI
+--
+
+``bash .ci/run`` with an empty HOME on a fresh clone of ``8d508e5`` (this
+record's commit, whose flow is ``a161633``'s), alone on the machine: ``11
+passed, 0 failed`` from 17:25:54 to 17:37:52, 11 min 58 s.
+
 Open
 ----
 
