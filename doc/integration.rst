@@ -130,7 +130,10 @@ slice's node keeps its old wires from Metal4 up, now without a pin, so the
 Via4 and Metal5 masks stay as they were. The hand-off views of release 2.1
 are written by ``make handoff``, from ``hemera_2_1`` and
 ``hemera_slice_2_1``; ``make handoff HANDOFF_TOP=hemera_2`` still writes
-release 2.0's. The spare cells left after the ECO are listed in the run
+release 2.0's. Release 2.1 is signed off (commit ``015fa74``; the README gives its
+targets table and the run record Release 2.1, the release run, its
+figures): an integrator sees the same power (72.0 mW for the top on the
+sustained workload), clock arrivals and budgets as release 2.0's. The spare cells left after the ECO are listed in the run
 record Release 2.1.
 
 Outline and pins

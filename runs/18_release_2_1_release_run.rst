@@ -169,3 +169,6 @@ Open
 - The figures of ``hemera_slice_2_1`` and ``hemera_2_1`` in
   ``runs/signoff.csv`` come from the resumed line above, not from a release
   run; the release run's recorded runs compare with them.
+
+The release run of ``015fa74``, which has both fixes, was made next and
+signed release 2.1 off (run record Release 2.1, the release run).

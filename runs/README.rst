@@ -427,6 +427,24 @@ without the SRAMs and the slices.
      - 0
      - DRC and LVS clean; 18 nets rerouted, 0/0/0/0 cells
      - 393,886
+   * - release 2.1, release run of ``015fa74`` (fresh clone, ``make release-2``)
+     - slice
+     - sign-off, recorded, SIGNOFF PASS (30 passed); release bar PASS (31 passed)
+     - +0.481
+     - 0
+     - +0.068
+     - 0
+     - DRC and LVS clean; 15 nets rerouted, 0/0/0/0 cells
+     - 379,836
+   * - release 2.1, release run of ``015fa74`` (fresh clone, ``make release-2``)
+     - top
+     - sign-off, recorded, SIGNOFF PASS (31 passed); release bar PASS (32 passed)
+     - +0.235
+     - 0
+     - +0.059
+     - 0
+     - DRC and LVS clean; 18 nets rerouted, 0/0/0/0 cells
+     - 393,886
 
 The area of the first two placements is the synthesis estimate of the cells
 as the floorplan holds them. The records behind these rows are the pages on
@@ -437,7 +455,7 @@ clock tree as planned trunks, on the second full sign-off, on the release
 run, on release 1.0, on release 1.1, on release 1.2, on release 1.0's power
 by group and unit, on release 2.0's first build, on release 2.0's
 closure in the working folder, on release 2.0's release run, on release
-2.1 and on release 2.1's first release run, in this folder. The slice of the release is the slice of the first
+2.1, on release 2.1's first release run and on release 2.1's release run, in this folder. The slice of the release is the slice of the first
 release candidate: rebuilt after the clock stage's change, it gave the same
 database byte for byte.
 

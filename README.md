@@ -25,26 +25,52 @@ mappings and start fingerprints are in `eco/release_2_1/`, its levels
 18, the counts of the nets whose pin list each mapping changes, written
 before the ECOs were routed. Release 2.0's power goals carry over.
 
-**Release 2.1 is not signed off yet.** The first release run, `make
-release-2 THREADS=8` on a fresh clone of `0cd4865`, rebuilt release 2.0's
-databases to their recorded fingerprints and ran both ECOs to databases
-equal byte for byte to the working folder's, but failed `hemera_slice_2_1`'s
-sign-off: the line never made release 2.1's patched sources and their
-syntheses. `ae5213b` makes them; run again in the same clone with every
-build stage reused, the line found a race between the top's and the slice's
-recorded runs, which `a161633` removes. With `hemera_2`'s run made again
-after the slice's, that clone gave SIGNOFF PASS at `hemera_slice_2`,
-`hemera_2`, `hemera_slice_2_1` and `hemera_2_1` (all four recorded in
-`runs/signoff.csv`): 0 cells added, removed, resized and moved, 15 and 18
-nets rerouted (goals 15 and 18), power 12.392 and 72.014 mW, setup +0.481
-and +0.235 ns, hold +0.068 and +0.059 ns, and `drc`, `lvs` and `frozen`
-clean, with the release bars of both 2.1 levels, no strict antenna marker
-on any of the four merged GDS files and every own check on both tops passed
-(run record Release 2.1, the first release run). `make release-1
-THREADS=8` on a second fresh clone of `0cd4865` passed as before, in 4 hours
-34 minutes. Since that was not one `make release-2` from a fresh clone, the release run is
-still to be made on a commit with both fixes, and release 2.0 remains the
-signed-off release.
+Release 2.1 is commit `015fa74`.
+
+**Release 2.1 is signed off.** `make release-2 THREADS=8` on a fresh clone
+of `015fa74`, with the locked files beside it and an empty `build/`,
+rebuilt release 2.0's slice and top to their recorded fingerprints, ran
+both ECOs, gave SIGNOFF PASS at `hemera_slice_2`, `hemera_2`,
+`hemera_slice_2_1` and `hemera_2_1` (all four recorded in
+`runs/signoff.csv`, equal to the rows committed before the run), passed the
+release bars of `hemera_slice_2_1` and `hemera_2_1`, found no marker with
+the strict antenna deck on any of the four merged GDS files, passed every
+own check on release 2.1's and release 2.0's tops, compared the masks and
+wrote release 2.1's hand-off, in 3 hours 59 minutes. `make release-1
+THREADS=8` on a second fresh clone of the same commit, at lower priority
+beside it, gave SIGNOFF PASS at the four 1.x levels with their release bars
+and release 1.0's and 1.1's fingerprints, in 4 hours 31 minutes (run record
+Release 2.1, the release run). The first release run, of `0cd4865`, found
+two faults in the line, fixed in `ae5213b` and `a161633` (run record
+Release 2.1, the first release run). Release 2.0's own release bars are not
+part of `make release-2` (set `RELEASE_2_0_BARS=1` to add them): they passed
+at release 2.0's release run on databases of the same fingerprints. Every
+figure below comes from the release run of `015fa74`.
+
+| target | limit | measured, release 2.1 | source |
+|---|---|---|---|
+| unmapped address at node 0 to 4 | status bit [1] set, bit [0] clear; mapped and node 5 to 7 frames as before | as specified on the patched RTL and both netlists of each level | bench `ring` and `revision`, sign-off `bench` and `gatesim` |
+| REVISION at node 0 | reads 0x21 | as specified on the patched RTL and both netlists of the top | bench `revision`, sign-off `bench` and `gatesim` |
+| release 2.0's bench on release 2.1 | fails | fail on the patched RTL (`ring` and `revision`), on the slice's two netlists (`ring`) and on the top's two netlists (`ring` and `revision`; REVISION reads 21, expected 20), working folder | run record Release 2.1 |
+| cells added, removed, resized, moved | 0 at both levels | 0, 0, 0, 0 at both levels | sign-off `goals` |
+| nets rerouted | at most the mapping's count: 15 slice, 18 top | 15 and 18 | sign-off `goals` |
+| frozen layers, placement, pins, clock tree | release 2.0's, every mask from Via4 up | 13 of 13 items at each level; Metal1 to Metal4 and Via1 to Via3 differ, every other layer unchanged | sign-off `frozen`, `make release-2-1-masks` |
+| release 2.0's start | recorded fingerprints | slice `849a408f…`, top `9ec8701f…`, equal | ECO stage |
+| power, slice, sustained workload | at most 13.01 mW (release 2.0's goal) | 12.392 mW | slice sign-off `power` |
+| power, top with four slices | at most 73.94 mW (release 2.0's goal) | 72.014 mW | top sign-off `power` |
+| core clock, slice, every mode and corner | 10 ns | setup +0.481 ns (slow), hold +0.068 ns (fast) | slice sign-off |
+| core clock, top, every mode and corner | 10 ns | setup +0.235 ns (slow), hold +0.059 ns (fast) | top sign-off |
+| core clock, flat, both modes, slow and fast | 10 ns | setup +0.157 ns, echo stream +0.926 ns; hold +0.126 ns slow, +0.050 ns fast | `make own-checks-release-2-1` (flat timing) |
+| skew inside the top and inside slice 0 | 0.8 ns | 0.720 ns and 0.740 ns, slow | flat clock |
+| clock slew | 150 ps (sign-off, typical) | top 77.3 ps, slice 85.5 ps | sign-off `clocks` |
+| hold buffers | under 10% of cell area | slice 2.15%, top 4.04%, flat 2.54% | hold buffers check |
+| flat utilization | 52% at the start | 55.68% routed | flat utilization check |
+| TopMetal2 spacing | 5 um beside wide lines | pass | TopMetal2 spacing check |
+| DRC, LVS, antennas | clean, kit rule | clean at both levels | sign-off `drc`, `lvs`, `antenna` |
+| strict antenna deck, merged GDS | no gate over 200 | no marker on the 2.1 slice or top (nor on 2.0's) | `make strict-antenna-release-2-1` |
+| scan chains | unchanged, every chain shifts | 10 of 10 chains of the flat 2.1 top, 2 of 2 at the slice | scan shift check |
+| no unknown control output after reset | four-state | met on the patched RTL of both levels | four-state check |
+| pulse period and first echo, 4,096 scatterers | 4,400 cycles | 4,120 and 4,220 cycles | bench `workload` |
 
 <img src="runs/hemera_2_1_eco.png" width="240" alt="Nets that release 2.1's ECO changed at the top, new nets in one colour and existing ones in another">
 
