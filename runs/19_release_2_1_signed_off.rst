@@ -164,6 +164,14 @@ it started (largest process 8.5 GB):
 Side by side, the two lines took 4 h 32 min 25 s from the first start to
 the last end.
 
+CI
+--
+
+``bash .ci/run`` with an empty HOME on a fresh clone of ``2a42e9a`` (the
+commit of this record's first version, records only after ``015fa74``),
+alone on the machine: ``11 passed, 0 failed`` from 22:26:00 to 22:41:04,
+15 min 4 s.
+
 Open
 ----
 

@@ -553,3 +553,8 @@ The bench runs of the same period:
      - 11 passed, 0 failed in 16 min 17 s, beside the top's sign-off
      -
      -
+   * - ``bash .ci/run`` on a fresh clone, empty HOME, machine otherwise idle
+     - ``2a42e9a``
+     - 11 passed, 0 failed in 15 min 4 s
+     -
+     -
