@@ -28,7 +28,7 @@ KIT_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 level_kind = $(patsubst %_2,%,$(patsubst %_2_1,%,$(1)))
 rtl_files = $(shell python3 flow/rtl_files.py $(1))
 sdc_files = $(wildcard constraints/common.sdc constraints/$(call level_kind,$(1))/*.sdc)
-synth_files = flow/synth.tcl flow/abc.script flow/kit.tcl flow/settings/$(1)/synth.tcl $(SYNTH_INPUTS_$(1)) $(KIT_VIEWS)
+synth_files = flow/synth.tcl flow/map_cells.tcl flow/abc.script flow/kit.tcl flow/settings/$(1)/synth.tcl $(SYNTH_INPUTS_$(1)) $(KIT_VIEWS)
 stage_files = flow/$(2).tcl flow/kit.tcl flow/common.tcl flow/settings/$(1)/$(2).tcl $(STAGE_INPUTS_$(1)_$(2)) $(KIT_VIEWS)
 
 # The top places the slice from its abstract
@@ -476,3 +476,4 @@ include flow/power.mk
 include flow/formal.mk
 include flow/release_2_checks.mk
 include flow/release_2_1.mk
+include flow/release_3.mk

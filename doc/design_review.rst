@@ -421,3 +421,63 @@ finding is covered by a test or a run of release 2.1.
      - the ``ring`` and ``revision`` runs on the patched RTL and on both
        2.1 netlists (sign-off ``bench`` and ``gatesim``); release 2.0's
        bench failing on release 2.1's RTL (run record)
+
+Review of the release 3.0 plan
+------------------------------
+
+The plan for release 3.0, area recovery on a smaller outline (specification,
+Release 3.0), was reviewed against the requirements and the plan. Each
+finding is covered by a run of release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The first echo of pulse n waits for line n−1's last sample, so the
+       period plus the latency is at least W, the time from a pulse's start
+       to the cycle after its line's last sample. At two taps a cycle the
+       measured greedy run has W = 4,160 + 4,658 = 8,818 cycles at
+       N = 4,096, against the 8,800 that the two 4,400-cycle limits allow
+       together. Paced at 4,360 cycles the latency is 4,458, and at 4,400 it
+       is 4,418, so the largest area saving (about 6,500 cells a slice) is
+       not available.
+     - serious
+     - Taps per cycle stay at 3 and no pacing is added. The area target
+       rests on the other candidates, each measured by a trial synthesis
+       before any layout run.
+     - run records Release 3.0, area breakdown of release 2.1 and Release
+       3.0, candidates and goals; the workload bench on release 3.0's RTL
+       and netlists (sign-off ``bench`` and ``gatesim`` at
+       ``hemera_slice_3`` and ``hemera_3``)
+   * - A2
+     - A pacing grid from the bank bound (S_n = n·T) breaks the latency
+       after a late motion word: pulse n starts at nT + 100 while pulse n+1
+       still starts at (n+1)T, and its first echo leaves 4,440 cycles after
+       its start. Counts 1, 1, 4,096, 1 start the last pulse 4,160 cycles
+       after the long one, and it waits 4,520.
+     - moderate
+     - No pacing in release 3.0 (A1). A later pacing is a minimum spacing
+       from the previous pulse's actual start, tested with a late motion
+       word, a load before a pulse, and the counts 4,096 then 1 and
+       1, 1, 4,096, 1.
+     - the workload bench on release 3.0's RTL and netlists, whose pulse
+       period and first-echo latency stay within 4,400 cycles with pulse
+       starts unpaced
+   * - A3
+     - The released die (7,586,750 um²) is 12.0% above the plan's estimate
+       of 3,080 × 2,200 um at three taps a cycle, not 8% as the plan and the
+       floorplan page said, and the bank bound at two taps a cycle is 4,340
+       cycles with the 40-cycle pipeline, not 4,330. The slice's cell count
+       read 23,900 in one place and 23,700 in another.
+     - minor
+     - The 95% die target stands as a target of its own. The floorplan
+       page and the README state the 12% overrun and give one slice count
+       with the run that measured it.
+     - floorplan page (release 3.0 derivation); run record Release 3.0,
+       area breakdown of release 2.1

@@ -12,12 +12,15 @@ proc um {value} {
     return [format %.3f $value]
 }
 
-# Read the area of both levels
+# Read the area of both levels, from release 1.0's syntheses unless a release names its own
+set slice_figures [expr {[info exists ::env(OUTLINE_SLICE_AREA)] ? $::env(OUTLINE_SLICE_AREA) \
+    : "build/hemera_slice/synth/area.tcl"}]
+set top_figures [expr {[info exists ::env(OUTLINE_TOP_AREA)] ? $::env(OUTLINE_TOP_AREA) : "build/hemera/synth/area.tcl"}]
 namespace eval slice {
-    source build/hemera_slice/synth/area.tcl
+    source $::slice_figures
 }
 namespace eval top {
-    source build/hemera/synth/area.tcl
+    source $::top_figures
 }
 set slice_area [expr {$slice::synth_estimate_cell_area + $slice::synth_macro_area}]
 set top_area [expr {$top::synth_estimate_cell_area + $top::synth_macro_area}]

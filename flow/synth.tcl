@@ -5,8 +5,13 @@ source flow/kit.tcl
 set level $::env(LEVEL)
 source flow/settings/$level/synth.tcl
 
+# A trial synthesis of a candidate change adds settings of its own, outside the flow's stages
+if {[info exists ::env(SYNTH_TRIAL)]} {
+    source $::env(SYNTH_TRIAL)
+}
+
 # Module of the level, the same for each release of it (hemera_slice_2 builds hemera_slice)
-set kind [regsub {_2(_1)?$} $level {}]
+set kind [regsub {_(2(_1)?|3)$} $level {}]
 
 set out $::env(STAGE_DIR)
 set cell_lib $kit_cell_lib(slow)
@@ -29,8 +34,30 @@ hierarchy -check -top $kind
 # Map to generic gates, flattened
 # Carry chains become Kogge-Stone prefix trees. ABC keeps the ripple structure that the default map gives, which made
 # the multipliers' final adds and the slice's read-add-write loop miss the period by up to 1.9 ns after placement.
-synth -top $kind -flatten -run :fine
-techmap -map +/techmap.v -map +/choices/kogge-stone.v
+# A level whose settings list synth_kogge_stone_sources (release 3.0) keeps the Kogge-Stone tree only for the adders
+# of those source locations, on the paths that need it, and gives every other adder Yosys's Brent-Kung tree. A level
+# that sets synth_booth maps its multipliers to radix-4 Booth trees in place of Yosys's array of partial products.
+set synth_options {}
+if {[info exists synth_booth] && $synth_booth} {
+    lappend synth_options -booth
+}
+synth -top $kind -flatten {*}$synth_options -run :fine
+if {[info exists synth_kogge_stone_sources] && [llength $synth_kogge_stone_sources] == 0} {
+    techmap
+} elseif {[info exists synth_kogge_stone_sources]} {
+    set fast {}
+    foreach pattern $synth_kogge_stone_sources {
+        lappend fast a:src=*$pattern*
+        if {[llength $fast] > 1} {
+            lappend fast %u
+        }
+    }
+    tee -q -o $out/kogge_stone.txt select -list t:\$alu {*}$fast %i
+    techmap -map +/techmap.v -map +/choices/kogge-stone.v t:\$alu {*}$fast %i
+    techmap
+} else {
+    techmap -map +/techmap.v -map +/choices/kogge-stone.v
+}
 synth -top $kind -run fine:
 
 # Drop the parameters that the black boxes carry from elaboration
@@ -50,21 +77,8 @@ foreach module $synth_blackboxes {
 yosys rename -wire
 
 # Map flops and logic to the kit
-set dont_use {}
-foreach cell $kit_dont_use {
-    lappend dont_use -dont_use $cell
-}
-dfflibmap -liberty $cell_lib {*}$dont_use
-opt
-
-# Map for delay at the core period
-set constraints [open $out/abc.constr w]
-puts $constraints "set_driving_cell $kit_buffer"
-puts $constraints "set_load 6.0"
-close $constraints
-setundef -zero
-abc -script flow/abc.script -liberty $cell_lib {*}$dont_use -D [expr {int($synth_clock_period * 1000)}] \
-    -constr $out/abc.constr
+source flow/map_cells.tcl
+map_cells $cell_lib $out $synth_clock_period
 
 # Tidy the netlist
 splitnets

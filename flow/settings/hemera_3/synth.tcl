@@ -1,0 +1,3 @@
+# Top level synthesis, release 3.0
+
+source flow/settings/hemera/synth.tcl

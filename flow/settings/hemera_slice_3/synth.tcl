@@ -1,0 +1,3 @@
+# Range slice synthesis, release 3.0
+
+source flow/settings/hemera_slice/synth.tcl
