@@ -22,10 +22,11 @@ KIT_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib \
 		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
 
-# A level's kind is its module, which names its constraints in every release (hemera_slice_2 is a hemera_slice).
+# A level's kind is its module, which names its constraints in every release (hemera_slice_2 and hemera_slice_3
+# build hemera_slice).
 # SYNTH_INPUTS_<level> and STAGE_INPUTS_<level>_<stage> list the files that a stage reads beyond its own settings,
 # such as the settings that those source.
-level_kind = $(patsubst %_2,%,$(patsubst %_2_1,%,$(1)))
+level_kind = $(patsubst %_3,%,$(patsubst %_2,%,$(patsubst %_2_1,%,$(1))))
 rtl_files = $(shell python3 flow/rtl_files.py $(1))
 sdc_files = $(wildcard constraints/common.sdc constraints/$(call level_kind,$(1))/*.sdc)
 synth_files = flow/synth.tcl flow/map_cells.tcl flow/abc.script flow/kit.tcl flow/settings/$(1)/synth.tcl $(SYNTH_INPUTS_$(1)) $(KIT_VIEWS)

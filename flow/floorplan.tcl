@@ -1,7 +1,12 @@
 # Floorplan
 
 source flow/common.tcl
-source build/outline/outline.tcl
+
+# Read the outline, release 1.0's unless the level's settings name their own
+if {![info exists floorplan_outline]} {
+    set floorplan_outline build/outline/outline.tcl
+}
+source $floorplan_outline
 
 # Read the netlist
 read_abstracts

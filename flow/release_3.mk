@@ -1,6 +1,82 @@
 # Release 3.0: area recovery on a smaller outline
 
 RELEASE_3_DIR := build/release_3
+RELEASE_3_PATCHES := $(RELEASE_2_1_PATCHES) $(sort $(wildcard eco/release_3/*.patch))
+RELEASE_3_LEVELS := hemera_slice_3 hemera_3
+
+.PHONY: release-3-sources
+release-3-sources: $(RELEASE_3_DIR)/src/patched.txt
+
+# Copy of the released RTL and bench with the patches of releases 1.1 to 2.1, then release 3.0's
+$(RELEASE_3_DIR)/src/patched.txt: FORCE
+	@flow/stage.sh $(RELEASE_3_DIR)/src.stamp $@ $(RELEASE_3_DIR)/src.log \
+		$(REVISION_RELEASED) $(RELEASE_3_PATCHES) flow/apply_patches.sh -- \
+		flow/apply_patches.sh $(RELEASE_3_DIR)/src $(RELEASE_3_PATCHES)
+
+# Settings of releases 1.0 and 2.0 that release 3.0's settings source, and the steps of release 2.0 that it keeps
+define release_3_inputs
+SYNTH_INPUTS_$(1) := flow/settings/$(2)_2/synth.tcl flow/settings/$(2)/synth.tcl
+STAGE_INPUTS_$(1)_floorplan := flow/settings/$(2)_2/floorplan.tcl flow/settings/$(2)/floorplan.tcl
+STAGE_INPUTS_$(1)_pdn := flow/settings/$(2)_2/pdn.tcl flow/settings/$(2)/pdn.tcl
+STAGE_INPUTS_$(1)_place := flow/settings/$(2)_2/place.tcl flow/settings/$(2)/place.tcl flow/spares.tcl \
+	flow/reset_tree.tcl flow/reset_report.tcl
+STAGE_INPUTS_$(1)_scan := flow/settings/$(2)_2/scan.tcl flow/settings/$(2)/scan.tcl
+STAGE_INPUTS_$(1)_cts := flow/settings/$(2)_2/cts.tcl flow/settings/$(2)/cts.tcl flow/port_clock.tcl \
+	flow/clock_gates.tcl flow/clock_balance.tcl flow/spare_clock.tcl flow/reset_report.tcl
+STAGE_INPUTS_$(1)_route := flow/settings/$(2)_2/route.tcl flow/settings/$(2)/route.tcl flow/settings/$(1)/cts.tcl \
+	flow/settings/$(2)_2/cts.tcl flow/settings/$(2)/cts.tcl flow/diodes.tcl flow/port_clock.tcl flow/reset_report.tcl
+STAGE_INPUTS_$(1)_droute := flow/settings/$(2)_2/route.tcl flow/settings/$(2)/route.tcl
+STAGE_INPUTS_$(1)_eco := flow/settings/$(2)_2/eco.tcl flow/settings/$(2)_2/route.tcl flow/settings/$(2)/route.tcl \
+	flow/reset_report.tcl
+STAGE_INPUTS_$(1)_abstract := flow/settings/$(1)/synth.tcl flow/settings/$(2)_2/synth.tcl flow/settings/$(2)/synth.tcl
+endef
+$(foreach level,$(RELEASE_3_LEVELS),$(eval $(call release_3_inputs,$(level),$(call level_kind,$(level)))))
+
+# The top places release 3.0's slice from its abstract and merges its GDS
+BLOCK_VIEWS_hemera_3 := build/hemera_slice_3/abstract/hemera_slice.lef
+BLOCK_STAMPS_hemera_3 := build/hemera_slice_3/abstract/abstract.stamp
+BLOCK_GDS_hemera_3 := build/hemera_slice_3/final/final.gds
+BLOCK_GDS_STAMPS_hemera_3 := build/hemera_slice_3/final/gds.stamp
+ABSTRACT_hemera_slice_3 := $(BLOCK_VIEWS_hemera_3)
+ABSTRACT_hemera_3 := $(BLOCK_VIEWS_hemera_3)
+SLICE_3_NETLIST ?= build/hemera_slice_3/final/final.v
+BLOCK_NETLISTS_hemera_3 = $(SLICE_3_NETLIST)
+
+# Keep every stage's database, whichever level's run built it
+RELEASE_3_STAGES := floorplan pdn place scan cts route droute eco final
+.SECONDARY: $(foreach level,$(RELEASE_3_LEVELS),$(foreach stage,$(RELEASE_3_STAGES),\
+	build/$(level)/$(stage)/$(stage).odb))
+
+# Synthesis of the patched sources
+$(RELEASE_3_LEVELS:%=build/%/synth/netlist.v): build/%/synth/netlist.v: $(RELEASE_3_DIR)/src/patched.txt FORCE
+	@flow/stage.sh $(@D)/synth.stamp $@ $(@D)/summary.log \
+		designs/$*.json $(call rtl_files,$*) $(call synth_files,$*) $(TOOLS) -- \
+		env LEVEL=$* STAGE_DIR=$(@D) RTL_FILES="$(call rtl_files,$*)" yosys -q -l $(@D)/synth.log -c flow/synth.tcl
+
+# Outline of both levels by release 1.0's rule, from release 3.0's syntheses
+build/outline_3/outline.tcl: build/hemera_slice_3/synth/netlist.v build/hemera_3/synth/netlist.v FORCE
+	@flow/stage.sh $(@D)/outline.stamp $@ $(@D)/outline.log \
+		build/hemera_slice_3/synth/synth.stamp build/hemera_3/synth/synth.stamp \
+		flow/outline.tcl flow/kit.tcl flow/settings/hemera/outline.tcl $(TOOLS) -- \
+		env OUTLINE_SLICE_AREA=build/hemera_slice_3/synth/area.tcl OUTLINE_TOP_AREA=build/hemera_3/synth/area.tcl \
+		STAGE_DIR=$(@D) $(OPENROAD) flow/outline.tcl
+
+# Floorplan in release 3.0's outline
+$(RELEASE_3_LEVELS:%=build/%/floorplan/floorplan.odb): build/%/floorplan/floorplan.odb: build/%/synth/netlist.v \
+		build/outline_3/outline.tcl $$(BLOCK_VIEWS_$$*) FORCE
+	@flow/stage.sh $(@D)/floorplan.stamp $@ $(@D)/floorplan.log \
+		build/$*/synth/synth.stamp build/outline_3/outline.tcl build/outline_3/outline.stamp $(BLOCK_STAMPS_$*) \
+		flow/arrange_$(call level_kind,$*).tcl $(call stage_files,$*,floorplan) $(TOOLS) -- \
+		env LEVEL=$* STAGE_DIR=$(@D) $(OPENROAD) flow/floorplan.tcl
+
+# Abstract and timing views of release 3.0's slice, one session for each corner
+build/hemera_slice_3/abstract/hemera_slice.lef: build/hemera_slice_3/$(ABSTRACT_SOURCE)/$(ABSTRACT_SOURCE).odb FORCE
+	@flow/stage.sh $(@D)/abstract.stamp $@ $(@D)/abstract.log \
+		build/hemera_slice_3/$(ABSTRACT_SOURCE)/$(ABSTRACT_SOURCE).stamp flow/abstract.tcl flow/kit.tcl \
+		flow/common.tcl $(STAGE_INPUTS_hemera_slice_3_abstract) $(KIT_VIEWS) $(call sdc_files,hemera_slice_3) $(TOOLS) -- \
+		bash -c 'for corner in fast slow typ; do \
+			LEVEL=hemera_slice_3 CORNER=$$corner SOURCE_STAGE=$(ABSTRACT_SOURCE) STAGE_DIR=$(@D) \
+			$(OPENROAD) flow/abstract.tcl || exit 1; done'
 
 # Area breakdown by unit and cell class, in the outline's terms, of the sources that BREAKDOWN_SOURCES names
 # Each level is synthesized twice beside the other: once with one module a unit, and once with each unit's logic

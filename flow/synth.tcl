@@ -34,30 +34,26 @@ hierarchy -check -top $kind
 # Map to generic gates, flattened
 # Carry chains become Kogge-Stone prefix trees. ABC keeps the ripple structure that the default map gives, which made
 # the multipliers' final adds and the slice's read-add-write loop miss the period by up to 1.9 ns after placement.
-# A level whose settings list synth_kogge_stone_sources (release 3.0) keeps the Kogge-Stone tree only for the adders
-# of those source locations, on the paths that need it, and gives every other adder Yosys's Brent-Kung tree. A level
-# that sets synth_booth maps its multipliers to radix-4 Booth trees in place of Yosys's array of partial products.
+# A level whose settings list synth_brent_kung_sources (release 3.0) gives the adders of those source files Yosys's
+# smaller Brent-Kung tree, for paths with time to spare, and keeps Kogge-Stone for the rest. A level that sets
+# synth_booth maps its multipliers to radix-4 Booth trees in place of Yosys's array of partial products.
 set synth_options {}
 if {[info exists synth_booth] && $synth_booth} {
     lappend synth_options -booth
 }
 synth -top $kind -flatten {*}$synth_options -run :fine
-if {[info exists synth_kogge_stone_sources] && [llength $synth_kogge_stone_sources] == 0} {
-    techmap
-} elseif {[info exists synth_kogge_stone_sources]} {
-    set fast {}
-    foreach pattern $synth_kogge_stone_sources {
-        lappend fast a:src=*$pattern*
-        if {[llength $fast] > 1} {
-            lappend fast %u
+if {[info exists synth_brent_kung_sources] && [llength $synth_brent_kung_sources] > 0} {
+    set slow {}
+    foreach pattern $synth_brent_kung_sources {
+        lappend slow a:src=*$pattern*
+        if {[llength $slow] > 1} {
+            lappend slow %u
         }
     }
-    tee -q -o $out/kogge_stone.txt select -list t:\$alu {*}$fast %i
-    techmap -map +/techmap.v -map +/choices/kogge-stone.v t:\$alu {*}$fast %i
-    techmap
-} else {
-    techmap -map +/techmap.v -map +/choices/kogge-stone.v
+    tee -q -o $out/brent_kung.txt select -list t:\$alu {*}$slow %i
+    techmap t:\$alu {*}$slow %i
 }
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top $kind -run fine:
 
 # Drop the parameters that the black boxes carry from elaboration
