@@ -7,8 +7,8 @@ load and motion pins on the west edge through the scatterer banks and the
 spine into the slices' west edges, and leaves through the echo strip on the
 east edge. The outline is computed by ``flow/outline.tcl`` from the
 synthesized netlists of both levels, so it follows the design whenever the
-RTL changes. The figures on this page come from the placement runs of commit
-``ce43b0b`` (see the run records).
+RTL changes. The outline figures come from each release's outline stage, and
+the other figures from the runs that the run records name.
 
 Outline
 -------
@@ -16,30 +16,43 @@ Outline
 Utilization is a flat figure: every standard cell and SRAM of all five
 instances over the top's core area. Cell areas are taken as the floorplan
 holds them, with scan flops, one tie cell per tied pin and no buffers.
+Release 1.0's syntheses gave the outline that releases 1.x and 2.x keep, and
+release 3.0's syntheses give its own by the same rule
+(``build/outline/outline.rpt`` and ``build/outline_3/outline.rpt``):
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - value
+     - releases 1.x and 2.x
+     - release 3.0
    * - slice cells and SRAMs
-     - 580,361 um²
+     - 576,756 um²
+     - 540,768 um²
    * - top cells and SRAMs
      - 1,420,266 um²
+     - 1,349,473 um²
    * - flat area
-     - 3,741,709 um²
+     - 3,727,290 um²
+     - 3,512,543 um²
    * - top core at 52%
-     - 3,193.92 × 2,252.88 um
+     - 3,181.44 × 2,252.88 um
+     - 3,080.64 × 2,192.40 um
    * - top die
-     - 3,270.72 × 2,328.48 um (1.405:1)
+     - 3,258.24 × 2,328.48 um (1.399:1), 7,586,750 um²
+     - 3,157.44 × 2,268.00 um (1.392:1), 7,161,074 um²
    * - slice die
-     - 2,103.84 × 540.54 um
+     - 2,090.88 × 540.54 um
+     - 2,017.92 × 525.42 um
    * - slice core
-     - 2,094.24 × 532.98 um, 52.0% on its own
+     - 2,081.28 × 532.98 um, 52.0% on its own
+     - 2,008.32 × 517.86 um, 52.0% on its own
    * - channels between slices
      - 30.24 um (eight rows)
+     - 30.24 um (eight rows)
    * - width west of the slices
-     - 1,009.92 um
+     - 1,010.40 um
+     - 982.56 um
 
 The derivation runs in this order. The flat area over 0.52 gives the core
 area, and a 1.4:1 outline gives its height. The slice height is that height
@@ -48,9 +61,16 @@ height then follows from the stack and the width from the area. The slice is
 widened until it holds 52% of its own core, which the plan asks for in place
 of a taller slice.
 
-The slice came out at about 23,900 cells without buffers at three taps a
-cycle, against the plan's estimate of 15,000, so the die is about 8% larger
-than the plan's 3,080 × 2,200 um.
+Release 1.0's slice synthesized to 23,694 cells without buffers at three taps
+a cycle (``build/hemera_slice/synth``, the outline's input), against the
+plan's estimate of 15,000, so the die of releases 1.x and 2.x is 12.0% larger
+than the plan's 3,080 × 2,200 um. Release 3.0 takes 13.2% of the flat cell
+area back (run record Release 3.0, candidates and goals): its slice has
+21,903 cells without buffers, and its die is 94.4% of release 2.x's, under
+the specification's 95%. Since four slices share one macro, each um² taken
+from the slice counts four times in the flat area. Its rows and channels are
+as before, and its slices are 15.12 um (four rows) lower and 72.96 um
+narrower.
 
 Slice
 -----

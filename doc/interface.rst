@@ -336,7 +336,7 @@ Top registers (node 0)
    * - 0x0D
      - REVISION
      - read
-     - 0x21
+     - 0x30
      - release number, [7:4] major and [3:0] minor
 
 Reads of an apply address return 0. A write to REVISION passes unserved, as
@@ -357,6 +357,8 @@ one to STATUS does. REVISION's value in each release:
      - 0x20
    * - 2.1
      - 0x21
+   * - 3.0
+     - 0x30
 
 The start address counts scatterers (0 to 4,095) or table words (0 to 255,
 bits [7:0]).

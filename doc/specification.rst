@@ -223,9 +223,10 @@ cycle. With G the top's gap between pulses (the aspect read and the pipeline
 drain, about 20 cycles) and D the pipeline from the scatterer read to the
 slice bank (about 20 cycles), the period T is the largest of three bounds:
 
-- reader: N + G, where G is 24 cycles in the RTL
+- reader: N + G, where G is 24 cycles in the RTL (21 from release 3.0)
 - convolver: C(P)
-- banks: (N + D + C(P) + 384) / 2, since a bank is used again two pulses later
+- banks: (N + G + D + C(P) + 384) / 2, since a bank is used again two pulses
+  later
 
 .. list-table::
    :header-rows: 1
@@ -238,17 +239,17 @@ slice bank (about 20 cycles), the period T is the largest of three bounds:
    * - 1
      - 8,192
      - 4,120
-     - 6,346
+     - 6,356
      - 8,192
    * - 2
      - 4,160
      - 4,120
-     - 4,330
-     - 4,330 (mean)
+     - 4,340
+     - 4,340 (mean)
    * - 3
      - 2,838
      - 4,120
-     - 3,669
+     - 3,679
      - 4,120
 
 The first echo sample of a pulse leaves when slice 0 has finished its first
@@ -466,6 +467,65 @@ levels, as do the base layers and every mask from Via4 up. Metal1 to Metal4
 and Via1 to Via3 may differ from release 2.0's, and the run record of release
 2.1 lists the masks that changed. The change is a patch under
 ``eco/release_2_1/``, applied after those of release 2.0.
+
+Release 3.0 is a derivative of release 2.1 with the same function, ports,
+register maps, clocks, modes, port budgets and limits, on a smaller die. Its
+top die is 3,157.44 × 2,268.00 um (94.4% of release 2.x's) and its slice
+2,017.92 × 525.42 um, by the same outline rule as before, since the two
+levels hold 13.2% less cell area. REVISION reads 0x30. The change is a set of
+patches under ``eco/release_3/``, applied after those of release 2.1, with
+the unmapped-address logic of release 2.1 as RTL, and its levels are
+``hemera_slice_3`` and ``hemera_3``. It does not drop into release 2.x's
+place in a chip, since the footprint changes (HEMERA-RTS integration notes).
+
+The area comes from four changes. Each MAC lane forms its products and
+accumulates them in one cycle, without the carry-save registers between. A
+lane forms three Booth products in place of four: with c = hI·(XI+XQ), the
+real part is c − (hI+hQ)·XQ and the imaginary part c + (hQ−hI)·XI. The tap's
+sum and difference are formed once for all lanes from the registered tap
+word, so the tap word and the taps SRAM are those of release 2.1, and the
+sample's sum travels with the sample down the delay line. At the top, the
+rotation, the carrier phase and the amplitude scaling each take their
+multiply whole in one pipeline stage, so the scatter pipeline is 11 stages
+long in place of 14, and one register holds the write data of the four banks
+and the table. The synthesis maps the top's multipliers to Booth trees and
+gives Brent-Kung adders to the slice's paths that have time to spare.
+
+Taps per cycle stay at 3. At P=2 the first echo of a pulse waits for the
+last sample of the previous line, so the period plus the latency is at least
+W, the time from a pulse's start to the cycle after its line's last sample.
+In the P=2 run of the run record Choice of taps per cycle the worst latency,
+4,658 cycles, came on a pulse that started about 4,160 cycles after its
+predecessor, so W = 8,818 cycles at N = 4,096, against the 8,800 that the two
+4,400-cycle limits allow together, and no pacing of the pulse starts meets
+both. Paced at
+4,360 cycles the latency would be at least 4,458, and paced at 4,400 at least
+4,418. Release 3.0 therefore keeps P=3 and adds no pacing.
+
+The changes move these cycle figures, which the bench measures on release
+3.0's RTL and netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.x
+     - release 3.0
+   * - scatter pipeline, read to broadcast
+     - 14 stages
+     - 11 stages
+   * - convolver, tap read to lane total
+     - 5 cycles
+     - 4 cycles
+   * - gap G between pulses
+     - 24 cycles
+     - 21 cycles
+   * - pulse period, N = 4,096 (bench ``workload``)
+     - 4,120 cycles
+     - 4,117 cycles
+   * - first echo after its motion word (bench ``workload``)
+     - 4,220 cycles
+     - 4,213 cycles
 
 Floorplan and clocking
 ----------------------

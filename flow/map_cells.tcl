@@ -1,4 +1,29 @@
-# Flop and logic map
+# Synthesis options and flop and logic map
+
+# Options of the generic synthesis from the level's settings
+proc synth_options {} {
+    if {[info exists ::synth_booth] && $::synth_booth} {
+        return -booth
+    }
+    return {}
+}
+
+# Selection of the adders that the level's settings give Brent-Kung trees, empty for none
+proc brent_kung_adders {} {
+    set slow {}
+    if {[info exists ::synth_brent_kung_sources]} {
+        foreach pattern $::synth_brent_kung_sources {
+            lappend slow a:src=*$pattern*
+            if {[llength $slow] > 1} {
+                lappend slow %u
+            }
+        }
+    }
+    if {[llength $slow] > 0} {
+        return [list t:\$alu {*}$slow %i]
+    }
+    return {}
+}
 
 # Map flops and logic to the kit, for delay at the core period
 proc map_cells {cell_lib out period} {

@@ -86,6 +86,8 @@ BREAKDOWN_RELEASE ?= 2_1
 BREAKDOWN_DIR ?= build/breakdown/$(BREAKDOWN_RELEASE)
 BREAKDOWN_FLAT_hemera_slice ?= build/hemera_slice_2_1/synth/area.tcl
 BREAKDOWN_FLAT_hemera ?= build/hemera_2_1/synth/area.tcl
+BREAKDOWN_LEVEL_hemera_slice ?= hemera_slice_2
+BREAKDOWN_LEVEL_hemera ?= hemera_2
 build/hemera_slice_2_1/synth/area.tcl: build/hemera_slice_2_1/synth/netlist.v
 build/hemera_2_1/synth/area.tcl: build/hemera_2_1/synth/netlist.v
 BREAKDOWN_UNITS_hemera_slice := hemera_slice_accumulator.sv accumulator hemera_slice_read_add.sv accumulator \
@@ -114,9 +116,9 @@ area-breakdown: $(foreach kind,hemera_slice hemera,$(foreach split,0 1,$(BREAKDO
 define breakdown_run
 $(BREAKDOWN_DIR)/$(1)_$(2)/stat.json: FORCE
 	@flow/stage.sh $$(@D)/breakdown.stamp $$@ $$(@D)/breakdown.log \
-		$$(call breakdown_files,$(1)) scripts/area_breakdown.tcl flow/map_cells.tcl flow/abc.script flow/kit.tcl $$(KIT_VIEWS) \
+		$$(call breakdown_files,$(1)) scripts/area_breakdown.tcl flow/settings/$$(BREAKDOWN_LEVEL_$(1))/synth.tcl flow/map_cells.tcl flow/abc.script flow/kit.tcl $$(KIT_VIEWS) \
 		$$(TOOLS) -- \
-		env LEVEL_TOP=$(1) OUT=$$(@D) SPLIT_CLASSES=$(2) CLOCK_PERIOD=10 ADDER_MAP=ks \
+		env LEVEL=$$(BREAKDOWN_LEVEL_$(1)) LEVEL_TOP=$(1) OUT=$$(@D) SPLIT_CLASSES=$(2) CLOCK_PERIOD=10 \
 		UNITS="$$(BREAKDOWN_UNITS_$(1))" PP_FILES="$$(BREAKDOWN_PP_$(1))" KEEP_MODULES="$$(BREAKDOWN_KEEP_$(1))" \
 		BLACKBOXES="$$(BREAKDOWN_BLACKBOXES_$(1))" RTL_FILES="$$(call breakdown_files,$(1))" \
 		yosys -q -l $$(@D)/yosys.log -c scripts/area_breakdown.tcl
@@ -131,3 +133,19 @@ area-breakdown-fails: $(BREAKDOWN_DIR)/hemera_0/stat.json $(BREAKDOWN_DIR)/hemer
 		echo "area-breakdown-fails: the top's statistics passed as the slice's"; exit 1; fi
 	grep -h "^area_breakdown: " $(BREAKDOWN_DIR)/fails.log
 	@echo "area-breakdown-fails: the breakdown refused the top's statistics as the slice's"
+
+# Four-state reset simulation of the patched RTL of both levels
+.PHONY: four-state-release-3
+four-state-release-3: $(RELEASE_3_DIR)/src/patched.txt
+	FOUR_STATE_DIR=build/checks_release_3/four_state scripts/four_state.sh hemera_slice \
+		$(call rtl_files,hemera_slice_3)
+	FOUR_STATE_DIR=build/checks_release_3/four_state scripts/four_state.sh hemera $(call rtl_files,hemera_3)
+
+# Continuous integration: release 3.0's syntheses and outline, and its slice through placement and scan
+# The sources are made in a make of their own, since the syntheses' file lists are read from the patched folder.
+.PHONY: ci-flow-3
+ci-flow-3:
+	$(MAKE) release-3-sources
+	$(MAKE) -j 2 build/hemera_slice_3/synth/netlist.v build/hemera_3/synth/netlist.v
+	$(MAKE) build/outline_3/outline.tcl
+	$(MAKE) scan check-floorplan check-floorplan-fails LEVEL=hemera_slice_3 STAGE=scan

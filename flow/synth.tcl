@@ -2,6 +2,7 @@
 yosys -import
 
 source flow/kit.tcl
+source flow/map_cells.tcl
 set level $::env(LEVEL)
 source flow/settings/$level/synth.tcl
 
@@ -37,21 +38,11 @@ hierarchy -check -top $kind
 # A level whose settings list synth_brent_kung_sources (release 3.0) gives the adders of those source files Yosys's
 # smaller Brent-Kung tree, for paths with time to spare, and keeps Kogge-Stone for the rest. A level that sets
 # synth_booth maps its multipliers to radix-4 Booth trees in place of Yosys's array of partial products.
-set synth_options {}
-if {[info exists synth_booth] && $synth_booth} {
-    lappend synth_options -booth
-}
-synth -top $kind -flatten {*}$synth_options -run :fine
-if {[info exists synth_brent_kung_sources] && [llength $synth_brent_kung_sources] > 0} {
-    set slow {}
-    foreach pattern $synth_brent_kung_sources {
-        lappend slow a:src=*$pattern*
-        if {[llength $slow] > 1} {
-            lappend slow %u
-        }
-    }
-    tee -q -o $out/brent_kung.txt select -list t:\$alu {*}$slow %i
-    techmap t:\$alu {*}$slow %i
+synth -top $kind -flatten {*}[synth_options] -run :fine
+set slow [brent_kung_adders]
+if {[llength $slow] > 0} {
+    tee -q -o $out/brent_kung.txt select -list {*}$slow
+    techmap {*}$slow
 }
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
 synth -top $kind -run fine:
@@ -73,7 +64,6 @@ foreach module $synth_blackboxes {
 yosys rename -wire
 
 # Map flops and logic to the kit
-source flow/map_cells.tcl
 map_cells $cell_lib $out $synth_clock_period
 
 # Tidy the netlist

@@ -13,18 +13,19 @@ Method
 
 ``make area-breakdown`` synthesizes each level of release 2.1's patched
 sources with ``scripts/area_breakdown.tcl``: the synthesis stage's reader,
-flattening, Kogge-Stone carry trees, flop map and ABC script, with each cell
+flattening, settings (Kogge-Stone carry trees at release 2.1), flop map and
+ABC script, with each cell
 labelled after flattening by the source file that it came from, and each
 label's gates mapped as a module of their own. The MAC lane is kept as a
 module through flattening, so the three lanes are counted apart, and the
-multipliers are moved into modules of their own before the map, since the
-map that expands them drops the label. ``scripts/area_breakdown.py`` then
+multipliers are moved into modules of their own before synthesis, since the
+maps that expand them drop the label. ``scripts/area_breakdown.py`` then
 counts each module in the outline's terms.
 
 Each level is run twice. The unit run has one module a unit. The class run
 splits each unit's logic further into adders, partial products and other
 logic. That split stops ABC from optimizing across the classes and grows a
-MAC lane by about 14% (85,507 against 75,181 um²), so the tables take each
+MAC lane by about 15% (85,835 against 74,410 um²), so the tables take each
 unit's area from the unit run and divide its logic among the three classes
 in the class run's proportions. Flops, clock gates, ties and SRAMs are
 counted by cell type, exactly. ``make area-breakdown-fails`` shows the script
@@ -43,15 +44,15 @@ little above the synthesis stage's flat figures, which the outline uses:
      - difference
      - flops
    * - slice
-     - 351,914
+     - 349,238
      - 334,443
-     - +5.2%
+     - +4.4%
      - 1,799 (1,799)
    * - top
-     - 330,919
+     - 329,165
      - 316,211
-     - +4.7%
-     - 2,522 (2,479)
+     - +4.1%
+     - 2,499 (2,479)
 
 The shares below are therefore good to a few percent. Every candidate's
 saving is measured with the synthesis stage itself, never with this script.
@@ -74,71 +75,71 @@ The slice
      - SRAMs
      - total
    * - accumulator
-     - 830
+     - 823
      - 210
      - 13,336
      - 154
-     - 2,601
+     - 2,626
      - 0
      - 1,437
-     - 2,875
+     - 2,695
      - 0
-     - 20,403
+     - 20,248
    * - banks
-     - 374
+     - 360
      - 76
      - 4,826
      - 0
-     - 961
+     - 864
      - 0
      - 290
-     - 1,582
+     - 1,501
      - 192,533
-     - 200,193
+     - 200,015
    * - convolver control
-     - 2,099
+     - 2,085
      - 238
      - 15,114
      - 31
-     - 1,225
-     - 1,045
+     - 1,187
+     - 992
      - 1,343
-     - 13,820
+     - 13,888
      - 0
-     - 32,577
+     - 32,555
    * - MAC lane 0
-     - 6,924
+     - 6,831
      - 208
      - 13,209
      - 0
      - 5,151
-     - 47,334
+     - 46,701
      - 1,510
-     - 7,978
+     - 7,839
      - 0
-     - 75,181
+     - 74,410
    * - MAC lane 1
-     - 6,924
+     - 6,831
      - 208
      - 13,209
      - 0
      - 5,151
-     - 47,334
+     - 46,701
      - 1,510
-     - 7,978
+     - 7,839
      - 0
-     - 75,181
+     - 74,410
    * - MAC lane 2
-     - 6,924
+     - 6,831
      - 208
      - 13,209
      - 0
      - 5,151
-     - 47,334
+     - 46,701
      - 1,510
-     - 7,978
+     - 7,839
      - 0
-     - 75,181
+     - 74,410
    * - taps SRAM
      - 47
      - 41
@@ -151,67 +152,67 @@ The slice
      - 50,489
      - 53,439
    * - stream
-     - 935
+     - 910
      - 166
      - 10,542
      - 123
-     - 567
-     - 237
-     - 697
-     - 6,239
+     - 549
      - 0
-     - 18,405
+     - 697
+     - 6,227
+     - 0
+     - 18,138
    * - registers
-     - 456
+     - 472
      - 123
      - 7,811
      - 0
-     - 182
+     - 185
      - 0
      - 276
-     - 3,220
+     - 3,167
      - 0
-     - 11,488
+     - 11,439
    * - ring
      - 100
      - 23
      - 1,461
      - 0
-     - 60
+     - 56
      - 0
      - 0
-     - 662
+     - 668
      - 0
-     - 2,183
+     - 2,185
    * - slice glue
-     - 840
+     - 875
      - 298
      - 18,924
      - 0
      - 0
      - 0
-     - 7,795
-     - 3,986
+     - 7,729
+     - 4,356
      - 0
-     - 30,705
+     - 31,010
    * - total
-     - 26,453
+     - 26,165
      - 1,799
      - 114,244
      - 308
-     - 21,047
-     - 143,285
-     - 16,663
-     - 56,366
+     - 20,922
+     - 141,094
+     - 16,598
+     - 56,071
      - 243,022
-     - 594,937
+     - 592,260
 
-The three MAC lanes hold 64% of the slice's cell area (225,543 of
-351,914 um²), and their Booth partial-product trees alone 40%. Each lane
+The three MAC lanes hold 64% of the slice's cell area (223,230 of
+349,238 um²), and their Booth partial-product trees alone 40%. Each lane
 registers its two carry-save pairs (4 × 39 bits, 131 flops after synthesis
 drops the constant bits) between the product trees and the accumulate,
 which is 9,300 um² a lane with their tie cells. Every adder is a Kogge-Stone
-tree: 21,047 um², 6% of the slice, of which the six 39-bit accumulate
+tree: 20,922 um², 6% of the slice, of which the six 39-bit accumulate
 adders of the lanes take 15,453. The slice glue is mostly the read-data
 registers beside the three SRAMs (160 flops) and the tie cells of the SRAMs'
 unused pins (BIST, masks).
@@ -256,98 +257,98 @@ The top
      - 49,488
      - 53,718
    * - scatter pipeline
-     - 13,311
-     - 1,340
-     - 85,095
+     - 11,857
+     - 1,317
+     - 83,635
      - 31
-     - 4,105
-     - 104,026
-     - 8,542
-     - 7,139
+     - 4,051
+     - 90,160
+     - 8,310
+     - 7,114
      - 0
-     - 208,938
+     - 193,300
    * - pulse control
-     - 1,066
+     - 886
      - 272
      - 17,273
      - 0
-     - 1,979
-     - 325
+     - 1,987
+     - 319
      - 1,981
-     - 4,545
+     - 4,467
      - 0
-     - 26,103
+     - 26,027
    * - echo collection
-     - 1,197
+     - 1,166
      - 214
      - 13,590
      - 185
-     - 246
-     - 161
+     - 261
      - 0
-     - 7,537
      - 0
-     - 21,719
+     - 7,520
+     - 0
+     - 21,556
    * - load intake
-     - 451
+     - 455
      - 129
      - 8,192
      - 123
-     - 235
+     - 230
      - 0
      - 929
-     - 3,120
+     - 3,119
      - 0
-     - 12,599
+     - 12,594
    * - registers
-     - 647
+     - 645
      - 174
      - 11,050
      - 0
      - 0
      - 0
      - 305
-     - 4,423
+     - 4,298
      - 0
-     - 15,778
+     - 15,652
    * - ring
-     - 103
+     - 105
      - 23
      - 1,461
      - 0
-     - 59
+     - 57
      - 0
      - 0
-     - 665
+     - 635
      - 0
-     - 2,184
+     - 2,152
    * - top glue
-     - 233
+     - 1,801
      - 19
      - 1,207
      - 0
      - 0
      - 0
-     - 7,243
-     - 1,695
+     - 7,178
+     - 16,046
      - 0
-     - 10,144
+     - 24,431
    * - total
-     - 18,393
-     - 2,522
-     - 160,157
+     - 18,300
+     - 2,499
+     - 158,696
      - 339
-     - 6,624
-     - 104,512
-     - 21,548
-     - 37,739
+     - 6,585
+     - 90,479
+     - 21,250
+     - 51,816
      - 1,105,273
-     - 1,436,192
+     - 1,434,438
 
-The scatter pipeline holds 63% of the top's cell area. Its partial products
+The scatter pipeline holds 59% of the top's cell area. Its partial products
 are the twelve multiplies of the rotation, the carrier phase and the
 amplitude, each split into registered halves whose sums form the next
-stage, and its 1,340 flops are those halves, the fields that travel with
+stage, and its 1,317 flops are those halves, the fields that travel with
 them, and the four 64-bit bank words registered beside the banks. Scan flops
 are 48% of the top's cell area.
 
@@ -365,7 +366,9 @@ flat area of at most about 3,535,000 um² by the same rule (a flat area of
 1,653,983 um², and since four slices share one macro, each um² taken from
 the slice counts four times.
 
-Figures from ``make area-breakdown`` and the syntheses of release 2.1's
-levels (``build/hemera_slice_2_1/synth``, ``build/hemera_2_1/synth``) in the
-working folder at ``29fb968``; the rule probed with
+Figures from ``make area-breakdown`` (the script as committed with the run
+record Release 3.0, candidates and goals; its first version, which moved the
+multipliers out after the word-level steps, gave level totals within 1% of
+these) and the syntheses of release 2.1's levels
+(``build/hemera_slice_2_1/synth``, ``build/hemera_2_1/synth``); the rule probed with
 ``OUTLINE_SLICE_AREA``/``OUTLINE_TOP_AREA`` on ``flow/outline.tcl``.

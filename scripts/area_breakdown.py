@@ -169,7 +169,7 @@ def main():
     split = count(config, kind, class_folder, areas)
 
     # Divide each unit's logic among the classes in the class run's proportions
-    # The class run splits each unit's logic into modules that ABC maps apart, which grows a MAC lane by about 14%,
+    # The class run splits each unit's logic into modules that ABC maps apart, which grows a MAC lane by about 15%,
     # so it gives only the proportions. Flops, clock gates, ties and SRAMs are counted by type in the unit run.
     for unit, row in table.items():
         logic = sum(row[name] for name in LOGIC)

@@ -2,11 +2,12 @@
 
 yosys -import
 source flow/kit.tcl
+source flow/map_cells.tcl
 
 set top $::env(LEVEL_TOP)
 set out $::env(OUT)
 set cell_lib $kit_cell_lib(slow)
-set adder_map [expr {[info exists ::env(ADDER_MAP)] ? $::env(ADDER_MAP) : "ks"}]
+source flow/settings/$::env(LEVEL)/synth.tcl
 set split_classes [expr {[info exists ::env(SPLIT_CLASSES)] ? $::env(SPLIT_CLASSES) : 1}]
 file mkdir $out
 
@@ -22,26 +23,35 @@ foreach module $::env(BLACKBOXES) {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Move each unit's multipliers into modules of their own, named <module>_<unit>__multipliers
+# This comes before synthesis, since the Booth map and the map that expands Yosys's own multipliers both drop the
+# labels below. The modules are kept through flattening, so a multiply's sum with other terms is mapped outside.
+foreach {pattern unit} $::env(UNITS) {
+    setattr -set submod "\"${unit}__multipliers\"" t:\$mul a:src=*${pattern}* %i
+}
+submod
+setattr -mod -set breakdown_multiplier 1 *__multipliers
+setattr -mod -set keep_hierarchy 1 *__multipliers
+
 # Flatten all but the kept modules
 # The MAC lane stays a module, so that the three lanes are counted apart. The reader names each instance's module
 # after its path, so a kept module is matched by its name and a "$".
 foreach module $::env(KEEP_MODULES) {
     setattr -mod -set keep_hierarchy 1 ${module}\$*
 }
-synth -top $top -flatten -run :fine
+synth -top $top -flatten {*}[synth_options] -run :fine
+
+# Mark the adders that the level's settings give Brent-Kung trees, before the labels replace their sources
+set slow [brent_kung_adders]
+if {[llength $slow] > 0} {
+    setattr -set breakdown_brent_kung 1 {*}$slow
+}
 
 # Label every cell with its unit, from its source file, and its class, from its type
 # The label replaces the source attribute, which the technology map copies to every gate that it makes from a cell,
 # so that the gates can be told apart after the flat gate-level optimization. A cell is labelled once: the adders
-# and multipliers first, then the rest of each file. A cell that no pattern matches, or that has no source, is glue.
+# first, then the rest of each file. A cell that no pattern matches, or that has no source, is glue.
 # Library cells made in the source (clock gates, SRAMs) are counted by their names.
-# The multipliers move into modules of their own first, named <module>_<unit>__multipliers, since the map that
-# expands them does not keep the label. Their operands and products are registers, so little is lost at the boundary.
-foreach {pattern unit} $::env(UNITS) {
-    setattr -set submod "\"${unit}__multipliers\"" t:\$macc* t:\$mul %u a:src=*${pattern}* %i
-}
-submod
-setattr -mod -set breakdown_multiplier 1 *__multipliers
 set rest [list A:breakdown_multiplier %n %i]
 set labels {}
 foreach {pattern unit} $::env(UNITS) {
@@ -53,19 +63,14 @@ foreach {pattern unit} $::env(UNITS) {
         set class other
     }
     setattr -set src "\"label:${unit}__${class}\"" t:\$* {*}$source
-    lappend labels ${unit}__adders ${unit}__multipliers ${unit}__${class}
+    lappend labels ${unit}__adders ${unit}__${class}
 }
 setattr -set src "\"label:glue__other\"" t:\$* t:\$* a:src=label:* %i %d {*}$rest
 lappend labels glue__other
 
 # Map to gates and optimize flat, as the synthesis stage does
-if {$adder_map eq "ks"} {
-    techmap -map +/techmap.v -map +/choices/kogge-stone.v
-} elseif {$adder_map eq "bk"} {
-    techmap
-} else {
-    error "area_breakdown: ADDER_MAP $adder_map is neither ks nor bk"
-}
+techmap t:\$alu a:breakdown_brent_kung %i
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
 opt -fast -full
 memory_map
 opt -full
@@ -81,7 +86,6 @@ tee -q -o $out/unlabelled.txt select -list t:\$* a:submod %d {*}$rest
 submod
 abc
 opt -fast
-source flow/map_cells.tcl
 map_cells $cell_lib $out $::env(CLOCK_PERIOD)
 splitnets
 opt_clean -purge

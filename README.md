@@ -10,6 +10,20 @@ range-slice partition with three SRAMs each.
 
 <img src="runs/hemera_routed.png" width="480" alt="Routed top, release 1.0, which releases 1.1 and 1.2 keep but for their ECO cells and wires">
 
+## Release 3.0, in progress
+
+Release 3.0 is a derivative of release 2.1 that takes area back: the same
+function, ports, register maps, clocks, modes, port budgets and limits on a
+die of 3,157.44 × 2,268.00 um (7,161,074 um², 94.4% of release 2.x's) with
+slices of 2,017.92 × 525.42 um, derived by the same outline rule from 13.2%
+less cell area (specification, Releases). REVISION reads 0x30. Its patches
+are in `eco/release_3/`, its levels `hemera_slice_3` and `hemera_3`, and each
+level's `die_area_um2` goal was written from its synthesis before any layout
+run (run records Release 3.0, area breakdown of release 2.1, and Release 3.0,
+candidates and goals). Its function checks pass at both levels; its layout
+is not yet built or signed off, and release 2.1 below is the signed-off
+release.
+
 ## Release 2.1
 
 Release 2.1 marks a frame addressed to node 0 to 4 whose address that node
