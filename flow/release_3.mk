@@ -125,6 +125,13 @@ $(BREAKDOWN_DIR)/$(1)_$(2)/stat.json: FORCE
 endef
 $(foreach kind,hemera_slice hemera,$(foreach split,0 1,$(eval $(call breakdown_run,$(kind),$(split)))))
 
+# The same breakdown of release 3.0's sources with its own settings, against its own syntheses
+.PHONY: area-breakdown-3
+area-breakdown-3: $(RELEASE_3_DIR)/src/patched.txt build/hemera_slice_3/synth/netlist.v build/hemera_3/synth/netlist.v
+	$(MAKE) area-breakdown BREAKDOWN_SOURCES=$(RELEASE_3_DIR)/src BREAKDOWN_RELEASE=3_0 \
+		BREAKDOWN_FLAT_hemera_slice=build/hemera_slice_3/synth/area.tcl BREAKDOWN_FLAT_hemera=build/hemera_3/synth/area.tcl \
+		BREAKDOWN_LEVEL_hemera_slice=hemera_slice_3 BREAKDOWN_LEVEL_hemera=hemera_3
+
 # Show that the breakdown fails on statistics that are not of its level: the top's runs read as the slice's
 .PHONY: area-breakdown-fails
 area-breakdown-fails: $(BREAKDOWN_DIR)/hemera_0/stat.json $(BREAKDOWN_DIR)/hemera_1/stat.json

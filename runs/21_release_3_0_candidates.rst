@@ -298,11 +298,11 @@ written before any layout run of release 3.0. It leaves 46,326 um² under the
 specification's 7,207,400 um², a little more than one synthesis's spread
 across four slices.
 
-The area by unit, from ``make area-breakdown`` on release 3.0's sources with
-its own settings (``BREAKDOWN_SOURCES=build/release_3/src``, the ``*_3``
-levels), against the same for release 2.1:
+The area by unit, from ``make area-breakdown-3`` (the breakdown of release
+3.0's sources with its own settings), against ``make area-breakdown`` of
+release 2.1:
 
-.. list-table:: Area by unit, release 2.1 and release 3.0 (um², outline terms, unit runs of ``make area-breakdown``)
+.. list-table:: Area by unit, release 2.1 and release 3.0 (um², outline terms, unit runs)
    :header-rows: 1
 
    * - unit
