@@ -526,6 +526,77 @@ def case_load(root):
     case.write(root)
 
 
+# Tap and sample parts at the lanes' corners, (I, Q)
+TAP_CORNERS = [(-32768, -32768), (-32768, 32767), (32767, -32768), (32767, 32767), (0, 0), (-1, -1), (0, -1),
+               (-1, 0), (-32768, 0), (0, -32768), (32767, 0), (0, 32767), (-1, -32768), (-32768, -1), (32767, -1),
+               (-1, 32767)]
+SAMPLE_CORNERS = [(-32768, -32768), (32767, 32767), (32767, -32767), (-32767, 32767), (-32768, 32767),
+                  (32767, -32768), (0, 0), (-1, -1), (0, -1), (-1, 0), (-32768, 0), (0, -32768), (-1, 32767)]
+
+
+def case_lanes(root):
+    case = Case("lanes", 12)
+    standard = model.standard_table()
+
+    # Give each sample corner a table word, keeping word 0 for the aspect
+    # A part of -32768 takes a second scatterer of -1, since amplitude 65535 gives at most -32767.
+    table = list(standard)
+    word_of = {}
+
+    def word_for(i_part, q_part):
+        if (i_part, q_part) not in word_of:
+            index = len(word_of) + 1
+            table[index] = model.pack_iq(q_part, i_part)
+            word_of[(i_part, q_part)] = index
+        return word_of[(i_part, q_part)]
+
+    def scene_of(samples):
+        words = []
+        for range_bin, (i_part, q_part) in enumerate(samples):
+            if i_part == 0 and q_part == 0:
+                continue
+            index = word_for(max(i_part, -32767), max(q_part, -32767))
+            words.append(scatterer_on_bin(range_bin, 65535, 64 * index))
+            if i_part == -32768 or q_part == -32768:
+                index = word_for(-1 if i_part == -32768 else 0, -1 if q_part == -32768 else 0)
+                words.append(scatterer_on_bin(range_bin, 65535, 64 * index))
+        return samples, words
+
+    # Every bin at -32768-32768j, one corner in each slice's own bins, and all corners in turn
+    full = scene_of([(-32768, -32768)] * model.LINE_SAMPLES)
+    blocks = scene_of([(32767, 32767)] * 128 + [(32767, -32767)] * 128 + [(-32768, 32767)] * 128
+                      + [(-32767, 32767)] * 128)
+    mixed = scene_of([SAMPLE_CORNERS[b % len(SAMPLE_CORNERS)] for b in range(model.LINE_SAMPLES)])
+    table_index = case.add_table(table)
+
+    # Check every window word against the intended sample
+    for samples, words in (full, blocks, mixed):
+        contribs = model.contributions(words, table, 0, model.motion_word(0, 256 * BIN, len(words)))
+        for slice_index in range(4):
+            window_i, window_q = model.accumulate(contribs, slice_index)
+            for w in range(model.WINDOW_WORDS):
+                range_bin = model.SLICE_BINS * slice_index + w - 63
+                wanted = samples[range_bin] if range_bin >= 0 else (0, 0)
+                assert (window_i[w], window_q[w]) == wanted, (slice_index, w, window_i[w], window_q[w], wanted)
+
+    # One corner tap in every tap of a slice, then all tap corners in turn
+    uniform = case.add_tapset([[model.pack_iq(*TAP_CORNERS[s])] * model.TAPS for s in range(4)])
+    turns = case.add_tapset([[model.pack_iq(*TAP_CORNERS[(k + 5 * s) % len(TAP_CORNERS)]) for k in range(model.TAPS)]
+                             for s in range(4)])
+
+    # The smallest and largest shift, and 22, at which a total of 2^37 just saturates
+    plan = [(uniform, full, 0), (uniform, full, 22), (uniform, full, 31), (uniform, blocks, 22),
+            (uniform, blocks, 31), (uniform, mixed, 15), (turns, mixed, 0), (turns, mixed, 22), (turns, mixed, 31),
+            (turns, full, 22)]
+    scenes = {}
+    for tapset, (samples, words), shift in plan:
+        key = id(words)
+        if key not in scenes:
+            scenes[key] = case.add_scene(words)
+        case.add_pulse(scenes[key], table_index, tapset, 0, shift, 0, 256 * BIN, len(words))
+    case.write(root)
+
+
 CASES = {
     "workload": case_workload,
     "stall": case_stall,
@@ -538,6 +609,7 @@ CASES = {
     "reset_min": case_reset_min,
     "taps": case_taps,
     "load": case_load,
+    "lanes": case_lanes,
 }
 
 
