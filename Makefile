@@ -478,3 +478,4 @@ include flow/formal.mk
 include flow/release_2_checks.mk
 include flow/release_2_1.mk
 include flow/release_3.mk
+include flow/convolver_compare.mk

@@ -61,6 +61,10 @@ tally four_state $?
 step four_state_release_3 make four-state-release-3
 tally four_state_release_3 $?
 
+# Compare release 3.0's convolver with release 2.1's, and show the comparison catching a planted lane fault
+step convolver_compare make convolver-compare-3 convolver-compare-3-fails
+tally convolver_compare $?
+
 # Hold each level's constraints to the limits before routing
 step early_hemera_slice_3 signoff run signoff/hemera_slice_3.toml --early build/hemera_slice_3/scan/scan.odb \
     --out build/signoff/ci_early_hemera_slice_3
