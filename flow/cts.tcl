@@ -845,6 +845,11 @@ if {$clock_groups eq {} && [info exists cts_sram_reaim] && $cts_sram_reaim} {
     estimate_parasitics -placement
 }
 
+# Clock some registers as late as the latest of the rest, where the level asks for it
+if {[info exists cts_late_registers]} {
+    source flow/clock_late.tcl
+}
+
 # Repair setup by sizing, then hold at both corners, and legalize
 # Buffering is left out of the first setup repair for the same reason as after placement. Hold repair and
 # legalization cost the SRAM read paths up to 0.2 ns, so setup is repaired once more with every move.

@@ -21,7 +21,7 @@ STAGE_INPUTS_$(1)_pdn := flow/settings/$(2)_2/pdn.tcl flow/settings/$(2)/pdn.tcl
 STAGE_INPUTS_$(1)_place := flow/settings/$(2)_2/place.tcl flow/settings/$(2)/place.tcl flow/spares.tcl \
 	flow/reset_tree.tcl flow/reset_report.tcl
 STAGE_INPUTS_$(1)_scan := flow/settings/$(2)_2/scan.tcl flow/settings/$(2)/scan.tcl
-STAGE_INPUTS_$(1)_cts := flow/settings/$(2)_2/cts.tcl flow/settings/$(2)/cts.tcl flow/port_clock.tcl \
+STAGE_INPUTS_$(1)_cts := flow/settings/$(2)_2/cts.tcl flow/settings/$(2)/cts.tcl flow/port_clock.tcl flow/clock_late.tcl \
 	flow/clock_gates.tcl flow/clock_balance.tcl flow/spare_clock.tcl flow/reset_report.tcl
 STAGE_INPUTS_$(1)_route := flow/settings/$(2)_2/route.tcl flow/settings/$(2)/route.tcl flow/settings/$(1)/cts.tcl \
 	flow/settings/$(2)_2/cts.tcl flow/settings/$(2)/cts.tcl flow/diodes.tcl flow/port_clock.tcl flow/reset_report.tcl

@@ -180,9 +180,15 @@ if {[info exists cts_trunk_buffer]} {
 # Nets that detour round the slices, such as the core reset into the echo strip, outgrow their placed drivers, so
 # slew and capacitance are repaired first. Setup is repaired by sizing first, as in the stages before, and then with
 # every move for what is left.
+# A level that sets route_full_reroute repairs on the first global routes and routes every net again afterwards,
+# since the incremental router stopped on an edge usage that had wrapped past zero (GRT-0229, usage 65535) in the
+# repair of release 3.0's slice.
 estimate_parasitics -global_routing
 report_timing_summary $stage_dir/timing_before_repair.rpt
-global_route -start_incremental
+set incremental [expr {![info exists route_full_reroute] || !$route_full_reroute}]
+if {$incremental} {
+    global_route -start_incremental
+}
 
 with_test_ports_free {repair_design -cap_margin $route_cap_margin -slew_margin $route_cap_margin}
 repair_timing -setup -setup_margin $route_setup_margin -sequence sizeup,swap
@@ -191,7 +197,11 @@ repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement {*}$legalize_options
 check_placement -verbose
 utl::teeStringBegin
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt -allow_congestion -verbose
+if {$incremental} {
+    global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt -allow_congestion -verbose
+} else {
+    global_route -congestion_report_file $stage_dir/congestion.rpt -allow_congestion -verbose
+}
 set messages [utl::teeStringEnd]
 
 # Repair antennas with diodes on the global routes
