@@ -445,6 +445,33 @@ without the SRAMs and the slices.
      - 0
      - DRC and LVS clean; 18 nets rerouted, 0/0/0/0 cells
      - 393,886
+   * - release 3.0, first build of the slice (``9841081``)
+     - slice
+     - global route; repair stopped (GRT-0229)
+     - -0.994
+     - -27.2
+     - +0.032 (clock stage)
+     - not read
+     - not routed
+     - not read
+   * - release 3.0, lane totals clocked late
+     - slice
+     - clock stage
+     - +0.037
+     - 0
+     - +0.032
+     - not routed
+     - not routed
+     - 363,649
+   * - release 3.0, every net routed again after repair (``be59c5a``)
+     - slice
+     - global route
+     - -0.554
+     - -7.01
+     - +0.079
+     - 0
+     - not routed
+     - 363,649
 
 The area of the first two placements is the synthesis estimate of the cells
 as the floorplan holds them. The records behind these rows are the pages on
@@ -455,7 +482,9 @@ clock tree as planned trunks, on the second full sign-off, on the release
 run, on release 1.0, on release 1.1, on release 1.2, on release 1.0's power
 by group and unit, on release 2.0's first build, on release 2.0's
 closure in the working folder, on release 2.0's release run, on release
-2.1, on release 2.1's first release run and on release 2.1's release run, in this folder. The slice of the release is the slice of the first
+2.1, on release 2.1's first release run and on release 2.1's release run,
+on release 3.0's area breakdown, candidates and first builds of the slice,
+in this folder. The slice of the release is the slice of the first
 release candidate: rebuilt after the clock stage's change, it gave the same
 database byte for byte.
 
@@ -556,5 +585,22 @@ The bench runs of the same period:
    * - ``bash .ci/run`` on a fresh clone, empty HOME, machine otherwise idle
      - ``2a42e9a``
      - 11 passed, 0 failed in 15 min 4 s
+     -
+     -
+   * - ``signoff --only lock,design,bench,coverage,mutants``, release 3.0 slice and top
+     - ``9841081`` working folder
+     - 12 of 12 runs pass at each level; mutants 28/30 and 19/20 (one
+       equivalent), 30/30 and 18/20
+     - 4,117
+     - 4,213
+   * - release 2.1's bench on release 3.0's RTL
+     - ``9841081`` working folder
+     - ``ring`` and ``revision`` fail (REVISION reads 30, expected 21)
+     -
+     -
+   * - ``bash .ci/run`` on a fresh clone, empty HOME, machine otherwise idle
+     - ``be59c5a``
+     - 11 passed, 0 failed in 14 min 36 s (release 3.0's function checks,
+       flow, early sign-off and convolver comparison)
      -
      -

@@ -299,7 +299,7 @@ judges every check that it names. The flow also needs Yosys with `read_slang`,
 OpenROAD with OpenSTA (`sta`), KLayout's Python module (`$PYTHON_EXE`),
 Icarus Verilog, Verilator 5, Python 3, Tcl, GNU make, the IHP SG13G2 kit in
 `$PDK_ROOT` and the IHP platform files of OpenROAD-flow-scripts in
-`$FLOW_HOME`, read in place, GNU patch for the sources of releases 1.1 to 2.1,
+`$FLOW_HOME`, read in place, GNU patch for the sources of releases 1.1 to 3.0,
 and SymbiYosys (`sby`) with z3 for the clock gates' proofs. CI
 installs make, Python 3, git, patch, Icarus and z3 when they are missing.
 
@@ -309,21 +309,22 @@ The test command, which CI runs:
 
     make ci
 
-It patches the released sources for releases 2.0 and 2.1 and runs the lock,
-design, bench, coverage and mutant checks of release 2.1's levels,
-`hemera_slice_2_1` and `hemera_2_1`, release 2.0's slice through placement
-and scan with its floorplan and chain check and their planted faults (after
-release 1.0's two syntheses, which give the outline that release 2.0 keeps),
-the top's placement, scan and check on the placed slice's views, the formal
-proofs of the clock gates, the four-state reset simulation of the released
-RTL and of release 2.0's and 2.1's patched RTL, and `signoff run --early` on
-both stitched databases of release 2.0. It ends with a line `N passed, N
-failed`. Release 2.0's function checks left CI with release 2.1 (its
-sign-off runs in `make release-2` hold them), as release 1.0's and 1.2's
-had left it with release 2.0. It gave 11 passed, 0 failed in 16 min 17 s on
-a fresh clone of commit `5d2b022` with an empty HOME, beside the top's
-sign-off and the strict antenna deck, and in 14 min 4 s on a copy of the
-working tree before that commit, on six cores (run record Release 2.1).
+It patches the released sources for releases 2.0, 2.1 and 3.0 and runs the
+lock, design, bench, coverage and mutant checks of release 3.0's levels,
+`hemera_slice_3` and `hemera_3`, release 3.0's two syntheses and outline and
+its slice through placement and scan with its floorplan and chain check and
+their planted faults, the top's placement, scan and check on the placed
+slice's views, the formal proofs of release 2.0's clock gates, the
+four-state reset simulation of the released RTL and of release 3.0's patched
+RTL, the comparison of release 3.0's convolver with release 2.1's and its
+planted fault (`make convolver-compare-3 convolver-compare-3-fails`), and
+`signoff run --early` on both stitched databases of release 3.0. It ends
+with a line `N passed, N failed`. Release 2.1's function checks and release
+2.0's flow and early sign-off left CI with release 3.0, and so did the
+four-state simulation of release 2.0's and 2.1's patched RTL (their sign-off
+runs in `make release-2` hold them). It gave 11 passed, 0 failed in 14 min
+36 s on a fresh clone of commit `be59c5a` with an empty HOME, the machine
+otherwise idle.
 
 The full build and sign-off, outside CI (the run records Release 1.2 and Release 2.0, the release run, give the run times):
 
