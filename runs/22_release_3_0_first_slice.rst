@@ -72,15 +72,30 @@ usage exceeds the maximum allowed ... usage=65535``). With
 routes every net again afterwards. That repair reached −0.328 ns on the old
 routes and −0.554 ns on the new ones.
 
+**Setup margins for the global routes.** With a setup margin of 0.8 ns at
+placement and at the clock stage (in place of 0.1 and 0.05 ns), placement
+ended at −0.053 ns and the clock stage's repair reached +0.079 ns before its
+last setup repair with every move and legalization left −1.125 ns. Global
+route read −2.002 ns before repair, so the build was stopped and the
+margins dropped.
+
+**Mapping for delay.** ABC was run with a delay target (``map -D 7000``,
+``upsize`` and ``dnsize`` against 7 ns) in place of the flow's area script,
+on a trial. The slice came out 8,928 um² smaller (288,817 um²), with the
+lane path 49 gates deep and +1.71 ns before placement, but its placement,
+with the 0.8 ns margin above, ended at −1.831 ns on the same path, so it was
+dropped.
+
 What remains
 ------------
 
-The slice misses setup by 0.554 ns at global route, on the lanes alone, and
-was not taken to detailed routing. The die goals leave no room for a larger
+The slice misses setup by 0.554 ns at global route (third build, the best),
+on the lanes alone, and was not taken to detailed routing. The die goals leave no room for a larger
 synthesis, so the next attempts are physical first, since a larger synthesis would grow
-the outline past the die goals: setup margins at placement and
-at the clock stage that cover the 0.9 ns between placement's estimate and
-the global routes, and placement that keeps each lane's trees together. The
+the outline past the die goals: placement that keeps each lane's trees
+together and nearer its digit and sample registers, wire estimates at
+placement that match the global routes, and a repair after the clock stage
+that does not undo itself in legalization. The
 top has not been built yet.
 
 The placed slice of the second build (``runs/hemera_slice_3_placed.png``)

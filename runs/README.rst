@@ -472,6 +472,24 @@ without the SRAMs and the slices.
      - 0
      - not routed
      - 363,649
+   * - release 3.0, setup margins of 0.8 ns at placement and clock stage
+     - slice
+     - global route, stopped before repair
+     - -2.002
+     - -31.7
+     - not read
+     - not read
+     - not routed
+     - 371,210
+   * - release 3.0, ABC mapped for delay at 7 ns (trial, margins as above)
+     - slice
+     - placement, stopped
+     - -1.831
+     - -44.3
+     - not read
+     - not routed
+     - not routed
+     - not read
 
 The area of the first two placements is the synthesis estimate of the cells
 as the floorplan holds them. The records behind these rows are the pages on
