@@ -622,3 +622,8 @@ The bench runs of the same period:
        flow, early sign-off and convolver comparison)
      -
      -
+   * - ``bash .ci/run`` on a fresh clone, empty HOME, machine otherwise idle
+     - ``bfaa6af``
+     - 11 passed, 0 failed in 13 min 0 s
+     -
+     -
