@@ -26,7 +26,7 @@ KIT_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 # build hemera_slice).
 # SYNTH_INPUTS_<level> and STAGE_INPUTS_<level>_<stage> list the files that a stage reads beyond its own settings,
 # such as the settings that those source.
-level_kind = $(patsubst %_3,%,$(patsubst %_2,%,$(patsubst %_2_1,%,$(1))))
+level_kind = $(patsubst %_3,%,$(patsubst %_2,%,$(patsubst %_2_1,%,$(patsubst %_2_2,%,$(1)))))
 rtl_files = $(shell python3 flow/rtl_files.py $(1))
 sdc_files = $(wildcard constraints/common.sdc constraints/$(call level_kind,$(1))/*.sdc)
 synth_files = flow/synth.tcl flow/map_cells.tcl flow/abc.script flow/kit.tcl flow/settings/$(1)/synth.tcl $(SYNTH_INPUTS_$(1)) $(KIT_VIEWS)
@@ -402,7 +402,7 @@ signoff-2:
 	fi; \
 	$(MAKE) own-checks-release-2 || status=1; \
 	$(MAKE) own-checks-release-2-1 || status=1; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff HANDOFF_TOP=hemera_2_1 HANDOFF_DIR=build/handoff_2_1 || status=1; \
 	$(MAKE) handoff HANDOFF_TOP=hemera_2 HANDOFF_DIR=build/handoff_2_0 || status=1; \
 	$(MAKE) release-2-1-masks || status=1; \
 	wait $$strict || status=1; \
@@ -477,5 +477,6 @@ include flow/power.mk
 include flow/formal.mk
 include flow/release_2_checks.mk
 include flow/release_2_1.mk
+include flow/release_2_2.mk
 include flow/release_3.mk
 include flow/convolver_compare.mk

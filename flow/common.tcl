@@ -4,7 +4,7 @@ source flow/kit.tcl
 set level $::env(LEVEL)
 
 # Module of the level, which names its constraints and arrangement in every release
-set kind [regsub {_(2(_1)?|3)$} $level {}]
+set kind [regsub {_(2(_[12])?|3)$} $level {}]
 
 # Settings of the level
 foreach stage {synth floorplan pdn place} {

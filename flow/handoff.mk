@@ -7,12 +7,13 @@ HANDOFF_OPENROAD := openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -ex
 HANDOFF_STAGE = $(HANDOFF_DIR).partial
 
 # Top and slice of the hand-off, each named by its sign-off run
-# The default is release 2.1 from the ECO databases of its own levels, hemera_2_1 and hemera_slice_2_1.
-# HANDOFF_TOP=hemera_2 gives release 2.0 from the final databases of hemera_2 and hemera_slice_2,
+# The default is release 2.2 from the final databases of its own levels, hemera_2_2 and hemera_slice_2_2.
+# HANDOFF_TOP=hemera_2_1 gives release 2.1 from the ECO databases of hemera_2_1 and hemera_slice_2_1,
+# HANDOFF_TOP=hemera_2 release 2.0 from the final databases of hemera_2 and hemera_slice_2,
 # HANDOFF_TOP=hemera_metal release 1.2 from the metal ECO's database, hemera_revision release 1.1 from the
 # functional ECO's database and hemera release 1.0 from the released final database, all three with release 1.0's
 # slice. The files keep the cells' names, hemera and hemera_slice, in every release.
-HANDOFF_TOP ?= hemera_2_1
+HANDOFF_TOP ?= hemera_2_2
 ifeq ($(HANDOFF_TOP),hemera)
 HANDOFF_RELEASE ?= 1.0
 HANDOFF_TOP_DIR ?= build/hemera/final
@@ -42,9 +43,15 @@ HANDOFF_SLICE_STEM ?= eco
 HANDOFF_TOP_DIR ?= build/$(HANDOFF_TOP)/eco
 HANDOFF_TOP_STEM ?= eco
 HANDOFF_FLAT_DIR ?= build/flat_release_2_1
+else ifeq ($(HANDOFF_TOP),hemera_2_2)
+HANDOFF_RELEASE ?= 2.2
+HANDOFF_SLICE ?= hemera_slice_2_2
+HANDOFF_TOP_DIR ?= build/$(HANDOFF_TOP)/final
+HANDOFF_TOP_STEM ?= final
+HANDOFF_FLAT_DIR ?= build/flat_release_2_2
 else
-$(error HANDOFF_TOP=$(HANDOFF_TOP) is no top of a release, use hemera_2_1, hemera_2, hemera_metal, hemera_revision or \
-	hemera)
+$(error HANDOFF_TOP=$(HANDOFF_TOP) is no top of a release, use hemera_2_2, hemera_2_1, hemera_2, hemera_metal, \
+	hemera_revision or hemera)
 endif
 HANDOFF_SLICE ?= hemera_slice
 HANDOFF_SLICE_DIR ?= build/$(HANDOFF_SLICE)/final

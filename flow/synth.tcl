@@ -12,7 +12,7 @@ if {[info exists ::env(SYNTH_TRIAL)]} {
 }
 
 # Module of the level, the same for each release of it (hemera_slice_2 builds hemera_slice)
-set kind [regsub {_(2(_1)?|3)$} $level {}]
+set kind [regsub {_(2(_[12])?|3)$} $level {}]
 
 set out $::env(STAGE_DIR)
 set cell_lib $kit_cell_lib(slow)

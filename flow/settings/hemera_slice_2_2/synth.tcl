@@ -1,0 +1,3 @@
+# Range slice synthesis, release 2.2
+
+source flow/settings/hemera_slice_2/synth.tcl
