@@ -494,12 +494,30 @@ proc async_reset {register} {
     return 0
 }
 
-# Check that no SRAM input register has an asynchronous reset, nor one that drives it (R8)
-# The second stage is held for the memories that keep their contents through a core reset.
+# Check that no SRAM input register has an asynchronous reset, nor one within four stages of a retained SRAM (R8)
+# A core reset clears asynchronous flops one by one, anywhere near the edge at which rst_n falls, and can leave a torn
+# word behind them. The sampled reset clears the enable registers at the pins no later than the third edge after that
+# one. A flop four stages back reaches the pins one edge earlier, so every flop up to four stages back from a memory
+# that keeps its contents through a core reset must reset synchronously or not at all. The walk goes back from the
+# data pins of the registers at each stage and from their clock pins through the clock gates to the gates' enables.
 set sram_inputs {*_ADDR* *_DIN* *_BM* *_MEN *_WEN *_REN}
+set retained_depth 4
+
+# Port ready flops that must fall with rst_n, each with its reason
+# A torn load handshake loses the beat or leaves its own word undefined, and the word's address comes from the load
+# pointer, which resets from the sampled reset. A torn motion handshake starts or withholds a pulse, whose reads
+# change no word, and acts on loads only through the load port's ready flop.
+set exempt_registers [dict get {
+    hemera_slice {}
+    hemera {
+        u_load.u_port.in_ready* "the load port's ready, which falls with rst_n"
+        u_pulse.motion_ready* "the motion port's ready, which falls with rst_n"
+    }
+} $kind]
+set exempted {}
 set faults 0
 set first_stage 0
-set second_stage 0
+set further_stages 0
 foreach inst [$block getInsts] {
     if {![is_sram $inst]} {
         continue
@@ -522,31 +540,61 @@ foreach inst [$block getInsts] {
             }
         }
     }
-    set stage_one {}
+    set stage {}
     foreach iterm $inputs {
         foreach register [driving_registers $iterm] {
-            dict set stage_one [$register getName] $register
+            dict set stage [$register getName] $register
         }
     }
-    dict for {name register} $stage_one {
-        incr first_stage
-        if {[async_reset $register]} {
-            puts "  [$inst getName]: input register $name has an asynchronous reset"
-            incr faults
-        }
-        if {!$retained} {
-            continue
-        }
-        foreach source [driving_registers [$register findITerm D]] {
-            incr second_stage
-            if {[async_reset $source]} {
-                puts "  [$inst getName]: input register $name is driven by [$source getName], which has an asynchronous reset"
-                incr faults
+    set depth 1
+    set visited $stage
+    while {[dict size $stage] > 0} {
+        dict for {name register} $stage {
+            if {$depth == 1} {
+                incr first_stage
+            } else {
+                incr further_stages
+            }
+            if {[async_reset $register]} {
+                set reason {}
+                dict for {pattern text} $exempt_registers {
+                    if {$depth > 1 && [string match $pattern $name]} {
+                        set reason $text
+                    }
+                }
+                if {$reason ne {}} {
+                    dict set exempted $name $reason
+                } else {
+                    puts "  [$inst getName]: register $name, $depth stage(s) back, has an asynchronous reset"
+                    incr faults
+                }
             }
         }
+        if {!$retained || $depth == $retained_depth} {
+            break
+        }
+        set next {}
+        dict for {name register} $stage {
+            set sources [driving_registers [$register findITerm D]]
+            set clock [$register findITerm CLK]
+            if {$clock ne "NULL"} {
+                lappend sources {*}[driving_registers $clock]
+            }
+            foreach source $sources {
+                if {![dict exists $visited [$source getName]]} {
+                    dict set visited [$source getName] 1
+                    dict set next [$source getName] $source
+                }
+            }
+        }
+        set stage $next
+        incr depth
     }
 }
-verdict sram-inputs $faults "$first_stage SRAM input registers and $second_stage registers ahead of retained SRAMs without asynchronous reset"
+dict for {name reason} $exempted {
+    puts "  exempt: $name, $reason"
+}
+verdict sram-inputs $faults "$first_stage SRAM input registers and $further_stages registers up to $retained_depth stages ahead of retained SRAMs without asynchronous reset, [dict size $exempted] exempt"
 
 # Check the scan chains
 # Chains are traced from each scan input through buffers to the scan data pins, flop by flop, and each flop's clock
