@@ -139,15 +139,42 @@ def check_range(table, aspect, offset, word, target):
 
 # Cases
 
-def case_workload(root):
-    case = Case("workload", 1)
-    rng = case.rng
+WORKLOAD_SEED = 1
+WORKLOAD_K = 0x0A3D71
+WORKLOAD_SHIFT = 15
+
+
+def workload_content(case, rng):
     table = case.add_table(model.standard_table())
     taps = case.add_tapset(standard_tapset())
     scene = case.add_scene(random_scene(rng, 4096, amplitude=(0, 6000)))
-    k_setting = 0x0A3D71
+    return table, taps, scene
+
+
+def case_workload(root):
+    case = Case("workload", WORKLOAD_SEED)
+    rng = case.rng
+    table, taps, scene = workload_content(case, rng)
     for _ in range(8):
-        case.add_pulse(scene, table, taps, k_setting, 15, rng.randint(0, 65535), random_offset(rng), 4096)
+        case.add_pulse(scene, table, taps, WORKLOAD_K, WORKLOAD_SHIFT, rng.randint(0, 65535), random_offset(rng), 4096)
+    case.write(root)
+
+
+# Back-to-back counts behind the workload's own pulses: runs of one short count, long pulses right behind short
+# ones, and a long stretch
+SUSTAINED_COUNTS = ([0] * 6 + [1] * 6 + [64] * 6 + [512] * 6 + [1024] * 6 + [2048] * 6
+                    + [0, 1, 2] + [4096] * 3 + [3, 1, 0] + [4096] * 3 + [1, 1, 4096, 1] + [4096] * 6)
+
+
+def case_sustained(root):
+    case = Case("sustained", 13)
+    rng = case.rng
+
+    # Draw the workload's content from its own seed, so that the bench loads nothing when it appends this case
+    table, taps, scene = workload_content(case, random.Random(WORKLOAD_SEED))
+    for count in SUSTAINED_COUNTS:
+        case.add_pulse(scene, table, taps, WORKLOAD_K, WORKLOAD_SHIFT, rng.randint(0, 65535), random_offset(rng),
+                       count)
     case.write(root)
 
 
@@ -610,6 +637,7 @@ CASES = {
     "taps": case_taps,
     "load": case_load,
     "lanes": case_lanes,
+    "sustained": case_sustained,
 }
 
 

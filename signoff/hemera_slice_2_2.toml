@@ -15,6 +15,11 @@ gds = "build/hemera_slice_2_2/final/final.gds"
 figure = "power_mw"
 max = 13.01
 
+# Power on the workload's own pulses of 4,096 scatterers, as release 2.0's goal was set
+# The workload run appends the sustained case of short pulses, whose lower activity would flatter the figure.
+[power]
+workload = "test=workload +case_alone"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hemera_slice/func.sdc"]
