@@ -481,3 +481,51 @@ finding is covered by a run of release 3.0.
        with the run that measured it.
      - floorplan page (release 3.0 derivation); run record Release 3.0,
        area breakdown of release 2.1
+
+Defects in release 2.1
+----------------------
+
+Two defects were found in release 2.1 after its release, by working concrete
+cases through the RTL. Release 2.2 mends both (specification, Release 2.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - With ``echo_ready`` high and motion words offered back to back, a
+       word is accepted while one bank still convolves the line two ahead
+       and the other holds the line one ahead, so its line waits behind
+       both. Short pulses gave a first echo 6,072 cycles after the motion
+       word (count 0), and a pulse of 4,096 behind three short ones 7,035
+       cycles, with 6,935 cycles to the next accepted word.
+     - serious
+     - The top accepts a motion word only once at most one earlier line is
+       still to leave the slices, from its own count of accepted lines whose
+       last sample has left slice 3. The figures at 4,096 back to back stay
+       at a period of 4,120 and a first echo at 4,220 cycles.
+     - bench ``workload`` with the ``sustained`` case (counts 0 to 4,096
+       back to back, and full pulses behind short ones), every first echo
+       and interval checked against 4,400 cycles, on the RTL and on both
+       2.2 netlists (sign-off ``bench`` and ``gatesim``); the same run
+       failing on release 2.1's RTL (run record)
+   * - D2
+     - A core reset clears the tap transfer's core-side flops one by one on
+       the reset tree. With ``valid`` cleared after the edge and ``q``
+       before it, the convolver takes a torn index and word as a pending tap
+       and writes it into the tap SRAM, which keeps its contents, before the
+       sampled reset clears its enables.
+     - serious
+     - The settings transfers' core side resets from the sampled reset, and
+       its request synchronizer has no reset. The bank states, the last
+       write-back and the end marks of the slice, which reach the tap SRAM
+       through the convolver's start, reset from the sampled reset too.
+     - floorplan check ``sram-inputs`` (every register up to four stages
+       ahead of a retained SRAM without asynchronous reset, the two port
+       ready flops exempt with their reasons) at both 2.2 levels, failing
+       on release 2.1's slice (``make sram-inputs-release-2-1``)

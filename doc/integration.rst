@@ -350,10 +350,12 @@ logic behind it is in reset. The lengths and effects are the specification's
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
      - Clears the ring nodes and staging registers and loses a frame in
-       flight. The top's ring applies the default settings as a set, which
-       the core uses from the next motion word it accepts. A load in progress
-       continues. Send no frame in the first two ``ring_clk`` cycles after
-       release.
+       flight. After ``ring_rst_n`` rises alone, the ring moves its default
+       pulse set to the core as a transfer, which node 0's STATUS bit [0]
+       shows as pending, and the core uses it from the first motion word that
+       it accepts after that transfer has ended. A load in progress continues.
+       Drive the first byte of a frame after the third rising edge of
+       ``ring_clk`` that follows the rise of ``ring_rst_n``.
 
 When you assert both, hold each for its own minimum.
 
@@ -363,7 +365,8 @@ Scan and test mode
 The block has ten scan chains, one per clock and instance, so no chain
 crosses a clock or an instance. Shift runs at 25 MHz on both clocks with
 ``scan_en`` and ``test_mode`` high. ``test_mode`` opens every clock gate and
-bypasses the reset synchronizers. Hold both low in functional use.
+bypasses the reset synchronizers. Hold both low in functional use. Begin
+functional use with a core reset taken with ``test_mode`` low.
 
 .. list-table::
    :header-rows: 1

@@ -139,11 +139,16 @@ Any other apply, and a ring reset, leaves a load in progress as it is.
 Motion port
 -----------
 
-A motion word starts one pulse. It is accepted when the top is idle: no pulse
-is reading the scatterer banks and the previous pulse's last phase lookup has
-passed. At acceptance the top latches the pulse settings (K and SHIFT) that
-the core holds. The pulse itself waits until every slice has a free bank,
-then reads scatterers 0 to N-1, with N = min(count, 4096).
+A motion word starts one pulse. It is accepted when the top is idle and at
+most one earlier line is still to leave the slices: no pulse is reading the
+scatterer banks, the previous pulse's last phase lookup has passed, and the
+last sample of the line two pulses back has left slice 3. At acceptance the
+top latches the pulse settings (K and SHIFT) that the core holds. The pulse
+itself waits until every slice has a free bank, then reads scatterers 0 to
+N-1, with N = min(count, 4096). With ``echo_ready`` held high, the first echo
+sample of a pulse leaves within 4,400 cycles of its motion word, and motion
+words offered back to back are accepted at most 4,400 cycles apart, whatever
+their scatterer counts (specification, Bank timing and period).
 
 ``motion_ready`` is low while ``rst_n`` is low and, after it rises, until the
 core has the pulse settings and every slice has cleared its banks.
@@ -154,9 +159,12 @@ Echo port
 Each pulse gives one line of 512 samples, in range order, bin 0 first. Lines
 leave in the order of their motion words. With ``echo_ready`` held high the
 port sends slices 1 to 3 of a line without a gap. When you drop
-``echo_ready``, the slices hold their outputs and their banks stay busy. A
-pulse whose bank is still busy waits before its first read, and the top takes
-no further motion word until that pulse has been read.
+``echo_ready``, the slices hold their outputs and their banks stay busy, and
+the top takes no motion word while two earlier lines are still to leave.
+
+Once ``echo_valid`` is high, it stays high and ``echo_data`` stays unchanged
+until the sample is taken. While ``echo_valid`` is low, ``echo_data`` holds the
+last sample, and it reads 0 after a core reset until the first sample.
 
 Control ring
 ------------
@@ -190,8 +198,9 @@ the same kind is still pending, the frame passes unserved and you repeat it. A
 write to STATUS passes unserved, and a read of an apply address is served and
 returns 0. A frame to an address that its node does not implement is never
 served, and a frame whose node field is 5 to 7 reaches no node and passes
-unchanged. Send no frame in the first two ``ring_clk`` cycles after
-``ring_rst_n`` rises, since the node is still held by its reset synchronizer.
+unchanged. Bytes outside a frame pass unchanged. Drive the first byte of a
+frame after the third rising edge of ``ring_clk`` that follows the rise of
+``ring_rst_n``.
 
 Status byte
 ~~~~~~~~~~~
@@ -332,11 +341,13 @@ Top registers (node 0)
      - STATUS
      - read
      -
-     - [0] pulse set pending, [1] load set pending, [2] core ready
+     - [0] pulse set pending, [1] load set pending, [2] core ready: out of
+       core reset, with the pulse settings received and the slice banks
+       swept. It stays 1 until the next core reset.
    * - 0x0D
      - REVISION
      - read
-     - 0x30
+     - the release's value (table below)
      - release number, [7:4] major and [3:0] minor
 
 Reads of an apply address return 0. A write to REVISION passes unserved, as
@@ -357,6 +368,8 @@ one to STATUS does. REVISION's value in each release:
      - 0x20
    * - 2.1
      - 0x21
+   * - 2.2
+     - 0x22
    * - 3.0
      - 0x30
 
@@ -400,7 +413,8 @@ before it starts the next convolution, so a line never mixes two chirps. The
 tap apply stays pending until the tap is in the SRAM. A core reset in that
 time can lose the tap, and STATUS then reads 0, so write it again. Whether it
 is lost depends on whether the ring's request is still up when the core
-leaves reset, and the core then takes the tap again.
+leaves reset, and the core then takes the tap again. The tap is either written
+whole at its own index or lost, and no other tap changes.
 
 Settings transfer
 ~~~~~~~~~~~~~~~~~
@@ -417,7 +431,12 @@ The core keeps its copy of the pulse set, and the top latches it into the
 pulse when it accepts a motion word. After a core reset the core raises a
 request of its own through a synchronizer, and the ring answers with a
 transfer of the last applied pulse set. After a ring reset the ring applies
-its default pulse set. The load set moves only by LOAD_APPLY.
+its default pulse set. The load set moves only by LOAD_APPLY. A core reset
+while a LOAD_APPLY is pending either loses it, so that the load starts at the
+default target and address, or applies it once the core is out of reset.
+Read STATUS and apply it again. From about four ``ring_clk`` cycles after
+``rst_n`` falls until the core has taken the pulse set after its reset, node
+0's STATUS bit [0] reads 1 and a PULSE_APPLY passes unserved.
 
 Requests that meet
 ------------------
@@ -434,7 +453,8 @@ Requests that meet
      - the word is accepted; the scatterer is written when its second beat is
        accepted, after the pulse
    * - load beat and motion word accepted in the same cycle
-     - the beat is written before the pulse's first read
+     - the beat is written before any read of that pulse, the aspect's table
+       read included
    * - pulse set transfer against a pulse
      - a pulse uses the set that the core held when its motion word was
        accepted

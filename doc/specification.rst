@@ -224,7 +224,8 @@ drain, about 20 cycles) and D the pipeline from the scatterer read to the
 slice bank (about 20 cycles), the period T is the largest of three bounds:
 
 - reader: N + G, where G is 24 cycles in the RTL (21 from release 3.0)
-- convolver: C(P)
+- convolver: C(P) + 1, since the next line starts in the cycle after a line
+  ends (2,839 cycles apart at P=3)
 - banks: (N + G + D + C(P) + 384) / 2, since a bank is used again two pulses
   later
 
@@ -240,7 +241,7 @@ slice bank (about 20 cycles), the period T is the largest of three bounds:
      - 8,192
      - 4,120
      - 6,356
-     - 8,192
+     - 8,193
    * - 2
      - 4,160
      - 4,120
@@ -252,10 +253,26 @@ slice bank (about 20 cycles), the period T is the largest of three bounds:
      - 3,679
      - 4,120
 
-The first echo sample of a pulse leaves when slice 0 has finished its first
-group, about N + D + 64 + P cycles after the motion word, provided that the
-previous line has left by then. At P=2 it has not in every second pulse: the
-bank bound and the convolver bound alternate, pulses start 4,160 and 4,520
+The top accepts a motion word only once at most one earlier line is still to
+leave slice 3, by its own count of accepted lines whose last sample has left.
+The pulse then finds a free bank at once, and its line waits at most for the
+one line ahead of it in the convolver and for that line's slices 1 to 3 at
+the port. The first echo sample of a pulse leaves about
+max(N + G + D + 64 + P, D + C(P) + 1 + 384) cycles after the motion word, and
+motion words offered back to back are accepted at most
+max(N + G, D + C(P) + 1 + 384) cycles apart. With ``echo_ready`` high both stay within the
+4,400-cycle limits at every count N from 0 to 4,096. The bench's ``workload``
+run measures them with counts of 0 to 4,096 back to back and pulses of 4,096
+right behind short ones (HEMERA-RTS testbench). Its worst figures at P=3 are
+a first echo after 4,220 cycles and an interval of 4,120 cycles, both at
+N = 4,096 back to back. A short pulse gives its first echo after at most
+3,257 cycles and is accepted 2,839 cycles after its predecessor, or 3,256
+directly behind a pulse of 4,096.
+
+At N = 4,096 the first echo leaves about N + D + 64 + P cycles after the
+motion word, provided that the previous line has left by then. At P=2 it has
+not in every second pulse: the
+bank bound and the convolver bound alternate, pulses start 4,161 and 4,519
 cycles apart, and every second line waits for its predecessor, so its latency
 is about 4,520 cycles against the limit of 4,400. At P=3 the reader bound
 holds every pulse, and the latency is about 4,200 cycles. The workload bench
@@ -308,10 +325,19 @@ DLY pins are tied to 1, the bit masks to all ones except the tap SRAM's bits
 63:32, and the BIST pins are inactive.
 
 The scatterer banks, the table and the tap SRAM keep their contents through a
-core reset. Every register whose value can reach the address, data or enables
-of these memories resets synchronously, from the sampled reset described under
-Resets, so a reset asserted during a write never corrupts another word. The
-slice banks are swept to zero after every core reset.
+core reset. Every register up to four stages ahead of the address, data or
+enables of these memories resets synchronously, from the sampled reset
+described under Resets, or has no reset, so a reset asserted during a write
+never corrupts another word. An asynchronous clear can land on either side of
+the edge at which ``rst_n`` falls and tear a word, and the sampled reset
+clears the enables by the third edge after that one. The exceptions are the
+ready flops of the load and motion ports, which must fall with ``rst_n``. A
+handshake that they tear loses its beat or word, or leaves the beat's own word
+undefined, since the load address resets from the sampled reset.
+Every scatterer or table word whose last beat was accepted before ``rst_n``
+falls is written. A beat offered in the ``clk`` cycle in which ``rst_n`` falls
+may be lost, and its word is then undefined. The slice banks are swept to zero
+after every core reset taken with ``test_mode`` low.
 
 Clocks and modes
 ----------------
@@ -335,7 +361,9 @@ Clocks and modes
      - 40 ns
      - 0.05 ns, 1.0 ns
 
-``ring_clk`` is asynchronous to ``clk``. The modes are ``func`` and ``shift``
+``ring_clk`` is asynchronous to ``clk``. The two clocks may have any phase and
+any frequency ratio, provided that neither runs faster than its rated
+frequency. The modes are ``func`` and ``shift``
 (scan shift at 25 MHz, with ``scan_en`` = 1 and ``test_mode`` = 1 by case
 analysis). Full scan is used, with each chain inside one clock domain and one
 instance, so no lockup latches are needed. Each instance has two chains, one
@@ -379,10 +407,11 @@ sample.
 After ``rst_n`` rises, ``load_ready`` and ``motion_ready`` stay low until the
 applied settings have arrived from the ring and every slice has swept its
 banks. The memories keep their contents, and a load starts again at the
-default target and address. After ``ring_rst_n`` rises alone, the core runs on
-with the default settings from the next motion word that it accepts, and a
-load in progress continues where it was. No port accepts a transfer while the
-logic behind it is in reset.
+default target and address. After ``ring_rst_n`` rises alone, the ring moves
+its default pulse set to the core as a transfer, which node 0's STATUS bit [0]
+shows as pending, and the core uses it from the first motion word that it
+accepts after that transfer has ended. A load in progress continues where it
+was. No port accepts a transfer while the logic behind it is in reset.
 
 Control ring and registers
 --------------------------
@@ -467,6 +496,23 @@ levels, as do the base layers and every mask from Via4 up. Metal1 to Metal4
 and Via1 to Via3 may differ from release 2.0's, and the run record of release
 2.1 lists the masks that changed. The change is a patch under
 ``eco/release_2_1/``, applied after those of release 2.0.
+
+Release 2.2 mends two defects of release 2.1 and changes nothing else of the
+function. A motion word is accepted only once at most one earlier line is
+still to leave the slices, so that with ``echo_ready`` high both 4,400-cycle
+limits hold at every scatterer count (Bank timing and period). Release 2.1
+accepted a word as soon as the previous pulse had been read, and when short
+pulses queued its first echo came up to 7,035 cycles after the motion word.
+The settings transfers' core side resets from the sampled reset, as do the
+slice's bank states, last write-back and end marks, so a core reset can no
+longer write a torn tap into the tap SRAM (Memories). REVISION reads 0x22.
+Ports, register maps and the figures at 4,096 scatterers back to back stay
+those of release 2.1. Release 2.2 is laid out anew at both levels with
+release 2.0's flow, outlines, pin places and macro places, so it drops into
+release 2.x's place in a chip. The change is a set of patches under
+``eco/release_2_2/``, applied after those of release 2.1, and its levels are
+``hemera_slice_2_2`` and ``hemera_2_2``. Release 3.0's sources derive from
+release 2.1 and still carry both defects.
 
 Release 3.0 is a derivative of release 2.1 with the same function, ports,
 register maps, clocks, modes, port budgets and limits, on a smaller die. Its

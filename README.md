@@ -10,6 +10,22 @@ range-slice partition with three SRAMs each.
 
 <img src="runs/hemera_routed.png" width="480" alt="Routed top, release 1.0, which releases 1.1 and 1.2 keep but for their ECO cells and wires">
 
+## Release 2.2, in progress
+
+Release 2.2 mends two defects of release 2.1 (design review, Defects in
+release 2.1). A motion word is now accepted only once at most one earlier line
+is still to leave the slices, so that with `echo_ready` high every first echo
+leaves within 4,400 cycles of its motion word and accepted words are at most
+4,400 cycles apart at every scatterer count; release 2.1 gave up to 7,035
+cycles when short pulses queued. The settings transfers' core side and the
+slice's bank states reset from the sampled reset, so a core reset can no
+longer write a torn tap into the tap SRAM. REVISION reads 0x22. Both levels
+are laid out anew with release 2.0's flow on release 1.0's outline, pin places
+and macro places, so release 2.2 drops into release 2.x's place in a chip. Its
+patches are in `eco/release_2_2/` and its levels are `hemera_slice_2_2` and
+`hemera_2_2`; `make release-2-2` builds and signs off both. Release 2.1's ECO
+scripts stay in use for `make release-2`.
+
 ## Release 3.0, in progress
 
 Release 3.0 is a derivative of release 2.1 that takes area back: the same
@@ -20,9 +36,9 @@ less cell area (specification, Releases). REVISION reads 0x30. Its patches
 are in `eco/release_3/`, its levels `hemera_slice_3` and `hemera_3`, and each
 level's `die_area_um2` goal was written from its synthesis before any layout
 run (run records Release 3.0, area breakdown of release 2.1, and Release 3.0,
-candidates and goals). Its function checks pass at both levels; its layout
-is not yet built or signed off, and release 2.1 below is the signed-off
-release.
+candidates and goals). Its layout is not yet built or signed off. Its
+sources derive from release 2.1 and still carry both defects that release 2.2
+mends, so its work waits on a rebase onto release 2.2.
 
 ## Release 2.1
 
