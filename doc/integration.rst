@@ -128,13 +128,28 @@ release 2.0's pins, and its Liberty views and GDS are written again. The
 used spare cells leave their group's tie nets, and ``frame_match`` of the
 slice's node keeps its old wires from Metal4 up, now without a pin, so the
 Via4 and Metal5 masks stay as they were. The hand-off views of release 2.1
-are written by ``make handoff``, from ``hemera_2_1`` and
-``hemera_slice_2_1``; ``make handoff HANDOFF_TOP=hemera_2`` still writes
-release 2.0's. Release 2.1 is signed off (commit ``015fa74``; the README gives its
+are written by ``make handoff HANDOFF_TOP=hemera_2_1``, from ``hemera_2_1``
+and ``hemera_slice_2_1``; ``HANDOFF_TOP=hemera_2`` writes release 2.0's. Release 2.1 is signed off (commit ``015fa74``; the README gives its
 targets table and the run record Release 2.1, the release run, its
 figures): an integrator sees the same power (72.0 mW for the top on the
 sustained workload), clock arrivals and budgets as release 2.0's. The spare cells left after the ECO are listed in the run
 record Release 2.1.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with two defects mended. The top takes a motion
+word only once at most one earlier line is still to leave the slices, so the
+first echo and the spacing of accepted motion words stay within 4,400 cycles
+at every scatterer count with ``echo_ready`` high (the interface description,
+Motion port). A core reset can no longer write a torn tap into a slice's tap
+SRAM. REVISION reads 0x22. Both levels are laid out anew with release 2.0's
+flow, on release 1.0's outline and with the same pin places and order, macro
+places and orientations, channels and port budgets, so release 2.2 drops into
+release 2.x's place in a chip. Cell placement, the clock trees and the wires
+are new, so the clock arrivals and the power are those that release 2.2's
+run record gives. ``make handoff`` writes release 2.2's views, from
+``hemera_2_2`` and ``hemera_slice_2_2``.
 
 Outline and pins
 ----------------
@@ -438,13 +453,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below into ``build/handoff`` from the final
-databases and from sign-off's extraction. The top's views are those of
-release 1.2, from the metal ECO's database (``build/hemera_metal/eco``) and
-its sign-off run ``hemera_metal``, and keep the cell's name ``hemera``. The
-slice's are release 1.0's, which 1.1 and 1.2 leave unchanged. ``make handoff
-HANDOFF_TOP=hemera_revision HANDOFF_DIR=build/handoff_1_1`` writes release
-1.1's top instead, and ``HANDOFF_TOP=hemera HANDOFF_DIR=build/handoff_1_0``
-release 1.0's. ``manifest.txt`` names the release, the commit and the
+databases and from sign-off's extraction. The views are those of release 2.2,
+from the final databases of ``hemera_2_2`` and ``hemera_slice_2_2`` and their
+sign-off runs, and keep the cells' names ``hemera`` and ``hemera_slice``.
+``HANDOFF_TOP`` selects another release's top with its slice:
+``hemera_2_1`` (release 2.1), ``hemera_2`` (2.0), ``hemera_metal`` (1.2),
+``hemera_revision`` (1.1) and ``hemera`` (1.0), each with a ``HANDOFF_DIR``
+of its own. ``manifest.txt`` names the release, the commit and the
 databases, lists the files of the checkout that the run wrote (the recorded
 figures and the pictures) and whether each equals the committed one, and
 lists every file with its size, MD5 and the run that made it. The corners are

@@ -33,48 +33,48 @@ tally() {
     fi
 }
 
-# Patch the released sources for releases 2.0, 2.1 and 3.0
-step sources make release-2-sources release-2-1-sources release-3-sources
+# Patch the released sources for releases 2.0 to 3.0
+step sources make release-2-sources release-2-1-sources release-2-2-sources release-3-sources
 tally sources $?
 
-# Check release 3.0's slice function, while the flow places release 3.0's slice and stitches its chains
-step function_hemera_slice_3 signoff run signoff/hemera_slice_3.toml --only lock,design,bench,coverage,mutants \
-    -j 6 --out build/signoff/ci_function_hemera_slice_3 &
+# Check release 2.2's slice function, while the flow places release 2.2's slice and stitches its chains
+step function_hemera_slice_2_2 signoff run signoff/hemera_slice_2_2.toml --only lock,design,bench,coverage,mutants \
+    -j 6 --out build/signoff/ci_function_hemera_slice_2_2 &
 function_job=$!
-step flow make ci-flow-3 THREADS=8
+step flow make ci-flow-2-2 THREADS=8
 tally flow $?
 wait "$function_job"
-tally function_hemera_slice_3 $?
+tally function_hemera_slice_2_2 $?
 
-# Check release 3.0's top function, while the top is placed, stitched and checked on the placed slice's views
-step function_hemera_3 signoff run signoff/hemera_3.toml --only lock,design,bench,coverage,mutants -j 6 \
-    --out build/signoff/ci_function_hemera_3 &
+# Check release 2.2's top function, while the top is placed, stitched and checked on the placed slice's views
+step function_hemera_2_2 signoff run signoff/hemera_2_2.toml --only lock,design,bench,coverage,mutants -j 6 \
+    --out build/signoff/ci_function_hemera_2_2 &
 function_job=$!
-step floorplan_hemera_3 make scan check-floorplan LEVEL=hemera_3 STAGE=scan THREADS=8 ABSTRACT_SOURCE=place
-tally floorplan_hemera_3 $?
+step floorplan_hemera_2_2 make scan check-floorplan LEVEL=hemera_2_2 STAGE=scan THREADS=8 ABSTRACT_SOURCE=place
+tally floorplan_hemera_2_2 $?
 
 # Prove the clock gates' enables, and hold every control output known after reset in a four-state simulation
 step formal make formal
 tally formal $?
 step four_state make four-state
 tally four_state $?
-step four_state_release_3 make four-state-release-3
-tally four_state_release_3 $?
+step four_state_release_2_2 make four-state-release-2-2
+tally four_state_release_2_2 $?
 
 # Compare release 3.0's convolver with release 2.1's, and show the comparison catching a planted lane fault
 step convolver_compare make convolver-compare-3 convolver-compare-3-fails
 tally convolver_compare $?
 
 # Hold each level's constraints to the limits before routing
-step early_hemera_slice_3 signoff run signoff/hemera_slice_3.toml --early build/hemera_slice_3/scan/scan.odb \
-    --out build/signoff/ci_early_hemera_slice_3
-tally early_hemera_slice_3 $?
-step early_hemera_3 signoff run signoff/hemera_3.toml --early build/hemera_3/scan/scan.odb \
-    --out build/signoff/ci_early_hemera_3
-tally early_hemera_3 $?
+step early_hemera_slice_2_2 signoff run signoff/hemera_slice_2_2.toml --early build/hemera_slice_2_2/scan/scan.odb \
+    --out build/signoff/ci_early_hemera_slice_2_2
+tally early_hemera_slice_2_2 $?
+step early_hemera_2_2 signoff run signoff/hemera_2_2.toml --early build/hemera_2_2/scan/scan.odb \
+    --out build/signoff/ci_early_hemera_2_2
+tally early_hemera_2_2 $?
 
 wait "$function_job"
-tally function_hemera_3 $?
+tally function_hemera_2_2 $?
 
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"

@@ -325,27 +325,35 @@ The test command, which CI runs:
 
     make ci
 
-It patches the released sources for releases 2.0, 2.1 and 3.0 and runs the
-lock, design, bench, coverage and mutant checks of release 3.0's levels,
-`hemera_slice_3` and `hemera_3`, release 3.0's two syntheses and outline and
-its slice through placement and scan with its floorplan and chain check and
-their planted faults, the top's placement, scan and check on the placed
-slice's views, the formal proofs of release 2.0's clock gates, the
-four-state reset simulation of the released RTL and of release 3.0's patched
-RTL, the comparison of release 3.0's convolver with release 2.1's and its
-planted fault (`make convolver-compare-3 convolver-compare-3-fails`), and
-`signoff run --early` on both stitched databases of release 3.0. It ends
-with a line `N passed, N failed`. Release 2.1's function checks and release
-2.0's flow and early sign-off left CI with release 3.0, and so did the
-four-state simulation of release 2.0's and 2.1's patched RTL (their sign-off
-runs in `make release-2` hold them). It gave 11 passed, 0 failed in 14 min
-36 s on a fresh clone of commit `be59c5a` with an empty HOME, the machine
-otherwise idle.
+It patches the released sources for releases 2.0 to 3.0 and runs the lock,
+design, bench, coverage and mutant checks of release 2.2's levels,
+`hemera_slice_2_2` and `hemera_2_2`, release 2.2's two syntheses on release
+1.0's outline and its slice through placement and scan with its floorplan and
+chain check and their planted faults, the SRAM input rule failing on release
+2.1's slice (`make sram-inputs-release-2-1`), the top's placement, scan and
+check on the placed slice's views, the formal proofs of release 2.0's clock
+gates, the four-state reset simulation of the released RTL and of release
+2.2's patched RTL, the comparison of release 3.0's convolver with release
+2.1's and its planted fault (`make convolver-compare-3
+convolver-compare-3-fails`), and `signoff run --early` on both stitched
+databases of release 2.2. It ends with a line `N passed, N failed`. Release
+3.0's function checks, flow and early sign-off and the four-state simulation
+of its patched RTL left CI with release 2.2: its sources still carry the
+defects that release 2.2 mends, and its slice fails the floorplan check's
+SRAM input rule.
 
 The full build and sign-off, outside CI (the run records Release 1.2 and Release 2.0, the release run, give the run times):
 
+    make release-2-2
     make signoff
     make release
+
+`make release-2-2` builds release 1.0's outline and both levels of release 2.2
+to GDS, signs off `hemera_slice_2_2` beside the top's build and then
+`hemera_2_2`, runs both release bars, the strict antenna deck on both merged
+GDS files (`make strict-antenna-release-2-2`), the own checks on the 2.2 top
+(`make own-checks-release-2-2`) and writes release 2.2's hand-off views into
+`build/handoff` (`make handoff`).
 
 `make signoff` builds release 1.0's outline and then runs the two release
 lines side by side, each line's output marked `[1.x]` or `[2.0]`. The 1.x
@@ -367,9 +375,9 @@ stricter antenna deck on all four merged GDS files (`make
 strict-antenna-release-2 strict-antenna-release-2-1`, which fail on a gate
 over 200), the own checks on both tops (`make own-checks-release-2`, `make
 own-checks-release-2-1`) and writes the hand-off views of release 2.1 into
-`build/handoff` and of release 2.0 into `build/handoff_2_0` (`make handoff`;
-`HANDOFF_TOP=hemera_2`, `hemera_metal`, `hemera_revision` and `hemera` give
-those of releases 2.0, 1.2, 1.1 and 1.0) and compares the masks of both 2.1
+`build/handoff_2_1` and of release 2.0 into `build/handoff_2_0` (`make handoff`
+with `HANDOFF_TOP=hemera_2_1`; `hemera_2`, `hemera_metal`, `hemera_revision`
+and `hemera` give those of releases 2.0, 1.2, 1.1 and 1.0) and compares the masks of both 2.1
 levels with release 2.0's (`make release-2-1-masks`). Each recorded run writes its
 figures to `runs/signoff.csv`. `make release` does all that and runs sign-off
 with its release bars on `hemera_slice` and `hemera_metal` and on
