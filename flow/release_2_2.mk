@@ -188,3 +188,29 @@ release-2-2:
 	mkdir -p build/signoff build/release
 	$(MAKE) build/outline/outline.tcl
 	$(MAKE) signoff-2-2 RELEASE_RUNS=1
+
+# Show release 2.2's workload run failing on release 2.1's RTL, which accepts a motion word while two lines hold the
+# banks: release 2.1's sources with release 2.2's bench patch, in Verilator with the kit's SRAM models
+SUSTAINED_2_1 := build/sustained_2_1
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+.PHONY: sustained-release-2-1
+sustained-release-2-1:
+	mkdir -p $(SUSTAINED_2_1)
+	flow/apply_patches.sh $(SUSTAINED_2_1)/src $(RELEASE_2_1_PATCHES) eco/release_2_2/04_bench.patch \
+		>$(SUSTAINED_2_1)/patch.log
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL --top-module hemera_tb \
+		$(SUSTAINED_2_1)/src/rtl/common/*.sv $(SUSTAINED_2_1)/src/rtl/sram/*.sv \
+		$(SUSTAINED_2_1)/src/rtl/slice/*.sv $(SUSTAINED_2_1)/src/rtl/top/*.sv \
+		$(foreach sram,$(SRAMS),$(SRAM_MODELS)/$(sram).v) $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+		$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(CELL_MODELS)/sg13g2_stdcell.v \
+		$(CELL_MODELS)/sg13g2_udp.v $(SUSTAINED_2_1)/src/tb/hemera_tb.sv \
+		--Mdir $(SUSTAINED_2_1)/obj -o bench >$(SUSTAINED_2_1)/build.log 2>&1
+	if $(SUSTAINED_2_1)/obj/bench +test=workload +period_ns=10 >$(SUSTAINED_2_1)/workload.log 2>&1; then \
+		if ! grep -q "^BENCH FAIL" $(SUSTAINED_2_1)/workload.log; then \
+			echo "sustained-release-2-1: release 2.1 passed the workload run"; exit 1; fi; \
+	fi
+	grep "^BENCH FAIL" $(SUSTAINED_2_1)/workload.log
+	grep "^FIGURE" $(SUSTAINED_2_1)/workload.log
+	grep -m 3 "over 4400" $(SUSTAINED_2_1)/workload.log
+	@echo "sustained-release-2-1: $$(grep -c 'over 4400' $(SUSTAINED_2_1)/workload.log) limit misses on release 2.1"

@@ -61,6 +61,10 @@ tally four_state $?
 step four_state_release_2_2 make four-state-release-2-2
 tally four_state_release_2_2 $?
 
+# Show release 2.2's workload run failing on release 2.1's RTL
+step sustained_release_2_1 make sustained-release-2-1
+tally sustained_release_2_1 $?
+
 # Compare release 3.0's convolver with release 2.1's, and show the comparison catching a planted lane fault
 step convolver_compare make convolver-compare-3 convolver-compare-3-fails
 tally convolver_compare $?

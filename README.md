@@ -330,7 +330,8 @@ design, bench, coverage and mutant checks of release 2.2's levels,
 `hemera_slice_2_2` and `hemera_2_2`, release 2.2's two syntheses on release
 1.0's outline and its slice through placement and scan with its floorplan and
 chain check and their planted faults, the SRAM input rule failing on release
-2.1's slice (`make sram-inputs-release-2-1`), the top's placement, scan and
+2.1's slice (`make sram-inputs-release-2-1`), release 2.2's workload run
+failing on release 2.1's RTL (`make sustained-release-2-1`), the top's placement, scan and
 check on the placed slice's views, the formal proofs of release 2.0's clock
 gates, the four-state reset simulation of the released RTL and of release
 2.2's patched RTL, the comparison of release 3.0's convolver with release
