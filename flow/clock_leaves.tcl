@@ -25,12 +25,13 @@ proc clock_is_register {inst} {
     return [expr {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"}]
 }
 
-# The root of a clock net: the first driver up the tree that is not a buffer, as "instance/pin" or "port"
+# The root of a clock net: the first driver up the tree that is not a buffer, as "instance/pin" or "port NAME"
+# The port's name counts, since a tree rooted at ring_clk is no leaf for a register of clk.
 proc clock_net_root {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set driver [clock_net_driver $net]
         if {$driver eq "NULL"} {
-            return port
+            return "port [join [lmap bterm [$net getBTerms] {$bterm getName}]]"
         }
         set inst [$driver getInst]
         if {![clock_is_buffer $inst]} {
