@@ -151,6 +151,35 @@ proc leftover_violation_nets {} {
     return $names
 }
 
+# Signal nets whose extracted parasitics reach only part of their pins
+# On the first routed top of release 2.2 the extractor left one spare tie net's branch to an inverter input apart
+# from the rest of its network, and sign-off's parasitics check failed on it, while the router's own checks passed.
+proc partial_parasitic_nets {} {
+    utl::teeStringBegin
+    report_parasitic_annotation -report_unannotated
+    set lines [split [utl::teeStringEnd] "\n"]
+    set start [lsearch -regexp $lines {^Found \d+ partially unannotated drivers\.$}]
+    if {$start < 0} {
+        fail "no count of partly annotated drivers in report_parasitic_annotation"
+    }
+    set names {}
+    foreach line [lrange $lines [expr {$start + 1}] end] {
+        if {![regexp {^ (\S+)$} $line -> driver]} {
+            if {[regexp {^  \S} $line]} {
+                continue
+            }
+            break
+        }
+        if {[string first / $driver] >= 0} {
+            set net [get_nets -of_objects [get_pins $driver]]
+        } else {
+            set net [get_nets -of_objects [get_ports $driver]]
+        }
+        lappend names [get_full_name $net]
+    }
+    return $names
+}
+
 # Output hold against the registers' mean clock arrival, for a level that sets eco_mean_output_hold
 # This stage times func mode, whose output budgets count from the edge at the clock pin, and sign-off's shift mode
 # counts the same budgets from the registers' mean clock arrival. Release 2.0's top clocks its port registers ahead of
@@ -301,6 +330,10 @@ proc repair_round {round setup hold} {
             dict set dirty $name 1
         }
     }
+    foreach name $::partial_nets {
+        puts "eco: $name, only partly extracted, is routed again"
+        dict set dirty $name 1
+    }
     if {$round == 1} {
         foreach name [leftover_violation_nets] {
             puts "eco: $name, named in detailed routing's violations, is routed again"
@@ -377,6 +410,10 @@ while 1 {
     }
     puts [format "eco: after round %d, setup %.3f ns, hold %.3f ns, %d antenna nets, %d ports without a buffer, %d pins over a capacitance, slew or fanout limit, %d registers on inner clock nets" \
         $round $setup $hold $antenna_nets [unbuffered_ports] $electrical $inner]
+    set partial_nets [partial_parasitic_nets]
+    if {[llength $partial_nets] > 0} {
+        puts "eco: [llength $partial_nets] nets only partly extracted: [join $partial_nets {, }]"
+    }
     set leftover [expr {$round == 0 ? [llength [leftover_violation_nets]] : 0}]
     if {$leftover > 0} {
         puts "eco: $leftover nets named in detailed routing's violations"
@@ -387,7 +424,7 @@ while 1 {
         puts "eco: $port_holds listed output ports under the hold margin"
     }
     if {!($setup < $eco_setup_trigger || $hold < $eco_hold_trigger || $antenna_nets > 0 || $electrical > 0
-            || $inner > 0 || $leftover > 0 || $port_holds > 0)} {
+            || $inner > 0 || $leftover > 0 || $port_holds > 0 || [llength $partial_nets] > 0)} {
         break
     }
     if {$round == $eco_rounds} {
