@@ -162,22 +162,72 @@ proc partial_parasitic_nets {} {
     if {$start < 0} {
         fail "no count of partly annotated drivers in report_parasitic_annotation"
     }
-    set names {}
+    set found {}
+    set name {}
     foreach line [lrange $lines [expr {$start + 1}] end] {
-        if {![regexp {^ (\S+)$} $line -> driver]} {
-            if {[regexp {^  \S} $line]} {
-                continue
+        if {[regexp {^ (\S+)$} $line -> driver]} {
+            if {[string first / $driver] >= 0} {
+                set name [get_full_name [get_nets -of_objects [get_pins $driver]]]
+            } else {
+                set name [get_full_name [get_nets -of_objects [get_ports $driver]]]
             }
+            dict set found $name {}
+        } elseif {[regexp {^  (\S+)$} $line -> load] && $name ne {}} {
+            dict lappend found $name $load
+        } else {
             break
         }
-        if {[string first / $driver] >= 0} {
-            set net [get_nets -of_objects [get_pins $driver]]
-        } else {
-            set net [get_nets -of_objects [get_ports $driver]]
-        }
-        lappend names [get_full_name $net]
     }
-    return $names
+    return $found
+}
+
+# Move the loads that a tie net's extraction left apart to the nearest other net of a tie cell of the same kind
+# The router gave the same wires again when such a net was routed anew, so the loads change nets instead, on a tie
+# with room under the spare groups' tie fanout.
+proc move_tie_loads {name loads dirty_name} {
+    upvar $dirty_name dirty
+    global block
+    set net [$block findNet $name]
+    set driver [clock_net_driver $net]
+    if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        return 0
+    }
+    set master [[$driver getInst] getMaster]
+    set limit [expr {[info exists ::place_spare_tie_fanout] ? $::place_spare_tie_fanout : 8}]
+    set moved 0
+    foreach load $loads {
+        set parts [split $load /]
+        set inst [$block findInst [join [lrange $parts 0 end-1] /]]
+        set iterm [$inst findITerm [lindex $parts end]]
+        lassign [$inst getLocation] x y
+        set nearest {}
+        foreach candidate [$block getNets] {
+            if {$candidate eq $net || [$candidate getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set other [clock_net_driver $candidate]
+            if {$other eq "NULL" || [[$other getInst] getMaster] ne $master
+                    || [llength [$candidate getITerms]] > $limit} {
+                continue
+            }
+            lassign [[$other getInst] getLocation] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $candidate]
+            }
+        }
+        if {$nearest eq {}} {
+            puts "eco: $load on $name has no other [$master getName] net with room"
+            continue
+        }
+        set target [lindex $nearest 1]
+        $iterm disconnect
+        $iterm connect $target
+        dict set dirty [$target getName] 1
+        puts "eco: $load moved from $name to [$target getName], only partly extracted"
+        incr moved
+    }
+    return $moved
 }
 
 # Output hold against the registers' mean clock arrival, for a level that sets eco_mean_output_hold
@@ -330,8 +380,10 @@ proc repair_round {round setup hold} {
             dict set dirty $name 1
         }
     }
-    foreach name $::partial_nets {
-        puts "eco: $name, only partly extracted, is routed again"
+    dict for {name loads} $::partial_nets {
+        if {[move_tie_loads $name $loads dirty] == 0} {
+            puts "eco: $name, only partly extracted, is routed again"
+        }
         dict set dirty $name 1
     }
     if {$round == 1} {
@@ -411,8 +463,8 @@ while 1 {
     puts [format "eco: after round %d, setup %.3f ns, hold %.3f ns, %d antenna nets, %d ports without a buffer, %d pins over a capacitance, slew or fanout limit, %d registers on inner clock nets" \
         $round $setup $hold $antenna_nets [unbuffered_ports] $electrical $inner]
     set partial_nets [partial_parasitic_nets]
-    if {[llength $partial_nets] > 0} {
-        puts "eco: [llength $partial_nets] nets only partly extracted: [join $partial_nets {, }]"
+    if {[dict size $partial_nets] > 0} {
+        puts "eco: [dict size $partial_nets] nets only partly extracted: [join [dict keys $partial_nets] {, }]"
     }
     set leftover [expr {$round == 0 ? [llength [leftover_violation_nets]] : 0}]
     if {$leftover > 0} {
@@ -424,7 +476,7 @@ while 1 {
         puts "eco: $port_holds listed output ports under the hold margin"
     }
     if {!($setup < $eco_setup_trigger || $hold < $eco_hold_trigger || $antenna_nets > 0 || $electrical > 0
-            || $inner > 0 || $leftover > 0 || $port_holds > 0 || [llength $partial_nets] > 0)} {
+            || $inner > 0 || $leftover > 0 || $port_holds > 0 || [dict size $partial_nets] > 0)} {
         break
     }
     if {$round == $eco_rounds} {
