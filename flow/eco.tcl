@@ -182,8 +182,9 @@ proc partial_parasitic_nets {} {
 }
 
 # Move the loads that a tie net's extraction left apart to the nearest other net of a tie cell of the same kind
-# The router gave the same wires again when such a net was routed anew, so the loads change nets instead, on a tie
-# with room under the spare groups' tie fanout.
+# Routing such a net anew gave the same wires and the same split network, so the loads change nets instead, on a
+# tie with room under the spare groups' tie fanout. Spare cells are kept from repair, so the hold is lifted for the
+# move alone.
 proc move_tie_loads {name loads dirty_name} {
     upvar $dirty_name dirty
     global block
@@ -221,8 +222,15 @@ proc move_tie_loads {name loads dirty_name} {
             continue
         }
         set target [lindex $nearest 1]
+        set kept [list [$inst isDoNotTouch] [$net isDoNotTouch] [$target isDoNotTouch]]
+        foreach object [list $inst $net $target] {
+            $object setDoNotTouch 0
+        }
         $iterm disconnect
         $iterm connect $target
+        foreach object [list $inst $net $target] hold $kept {
+            $object setDoNotTouch $hold
+        }
         dict set dirty [$target getName] 1
         puts "eco: $load moved from $name to [$target getName], only partly extracted"
         incr moved
