@@ -491,6 +491,34 @@ without the SRAMs and the slices.
      - not routed
      - not read
 
+   * - release 2.2, first build of the slice, working folder (``7d6090f``)
+     - slice
+     - GDS; ECO moved a register onto a ring_clk leaf (sign-off ``equiv``, ``rtl``, ``crossings`` failed)
+     - +0.376
+     - 0
+     - +0.050
+     - 0
+     - 0 violations
+     - 381,430
+   * - release 2.2, first release run (``ce1f021``)
+     - slice
+     - sign-off, recorded, SIGNOFF PASS (29 passed); release bar PASS (30 passed)
+     - +0.582
+     - 0
+     - +0.066
+     - 0
+     - DRC and LVS clean
+     - 381,410
+   * - release 2.2, first release run (``ce1f021``)
+     - top
+     - sign-off, SIGNOFF FAIL on ``parasitics`` (spare_9_tie_low_0_net partly extracted)
+     - +0.363
+     - 0
+     - +0.058
+     - 0
+     - DRC and LVS clean
+     - 392,230
+
 The area of the first two placements is the synthesis estimate of the cells
 as the floorplan holds them. The records behind these rows are the pages on
 the choice of taps per cycle, on placed timing, on the slice's first clock
@@ -502,7 +530,7 @@ by group and unit, on release 2.0's first build, on release 2.0's
 closure in the working folder, on release 2.0's release run, on release
 2.1, on release 2.1's first release run and on release 2.1's release run,
 on release 3.0's area breakdown, candidates and first builds of the slice,
-in this folder. The slice of the release is the slice of the first
+and on release 2.2, in this folder. The slice of the release is the slice of the first
 release candidate: rebuilt after the clock stage's change, it gave the same
 database byte for byte.
 
@@ -625,5 +653,20 @@ The bench runs of the same period:
    * - ``bash .ci/run`` on a fresh clone, empty HOME, machine otherwise idle
      - ``bfaa6af``
      - 11 passed, 0 failed in 13 min 0 s
+     -
+     -
+   * - release 2.2's workload run (``sustained`` case appended) on release 2.1's RTL, ``make sustained-release-2-1``
+     - ``2a1aa74``
+     - BENCH FAIL, 43 limit misses
+     - 7,331
+     - 7,431
+   * - ``signoff --only lock,design,bench,coverage,mutants``, release 2.2 slice and top
+     - ``cdbe914`` working folder
+     - 16 of 16 bench items, coverage 3 of 3 and mutants 2 of 2 at each level
+     - 4,120
+     - 4,220
+   * - ``bash .ci/run`` on a fresh clone, empty HOME, under ``nice`` beside a release run
+     - ``2a1aa74``
+     - 12 passed, 0 failed in 15 min 12 s
      -
      -

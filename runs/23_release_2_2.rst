@@ -1,0 +1,262 @@
+Release 2.2
+===========
+
+Release 2.2 mends two defects of release 2.1 and changes nothing else of the
+function: motion words accepted while two lines still held both banks, and a
+tap transfer that a core reset could tear into the tap SRAM. Both levels are
+laid out anew with release 2.0's flow on release 1.0's outline. This record
+covers the cases that showed each defect, the mends, the tests that fail on
+release 2.1 and pass on release 2.2, the first build in the working folder and
+the release run, and what is still open.
+
+Late echoes when short pulses queue
+-----------------------------------
+
+Release 2.1 raised ``motion_ready`` as soon as the previous pulse had been
+read, whatever the slices' banks held. With ``echo_ready`` high and words of
+count 0 offered back to back, word 2 on was accepted while one bank still
+convolved the line two ahead and the other held the line one ahead, so its
+line waited behind both. The first echo then came 5,675 to 6,072 cycles
+after the motion word, and a pulse of 4,096 behind three short ones waited
+7,035 cycles.
+
+The top now counts its accepted lines whose last sample has not yet left
+slice 3 (``lines_open`` in ``hemera_pulse_control``, decremented by a mark
+from the echo collection as the line's 512th sample moves into its buffer),
+and ``motion_ready`` rises only while at most one line is open. Slice 3 frees
+its bank only once its last sample has left, so the mark never comes before
+the bank is free. At 4,096 scatterers back to back the line two ahead has
+left long before the reads of the line one ahead end, so the period stays at
+4,120 cycles and the first echo at 4,220.
+
+The ``workload`` run of release 2.2's bench appends the model-generated
+``sustained`` case: six words each of counts 0, 1, 64, 512, 1,024 and 2,048,
+pulses of 4,096 right behind short ones, and six of 4,096, every word offered
+in the cycle after the previous one was accepted. Every first echo and every
+interval is checked against 4,400 cycles. The worst figures by count, from
+that run on the RTL of each release (testbench page, Release 2.2), in
+cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - first echo, 2.1
+     - interval, 2.1
+     - first echo, 2.2
+     - interval, 2.2
+   * - 0
+     - 6,072
+     - 3,236
+     - 3,257
+     - 3,256
+   * - 64
+     - 5,674
+     - 2,902
+     - 2,840
+     - 2,839
+   * - 512
+     - 5,611
+     - 3,287
+     - 2,840
+     - 2,839
+   * - 1,024
+     - 5,163
+     - 3,351
+     - 2,840
+     - 2,839
+   * - 2,048
+     - 4,651
+     - 3,863
+     - 2,840
+     - 2,839
+   * - 4,096
+     - 7,431
+     - 7,331
+     - 4,220
+     - 4,120
+
+``make sustained-release-2-1`` runs release 2.2's workload run on release
+2.1's RTL in Verilator and requires it to fail. At ``2a1aa74``::
+
+    [249959] ERROR pulse 9 (count 0): echo_latency_cycles 6072, over 4400
+    FIGURE pulse_cycles 7331
+    FIGURE echo_latency_cycles 7431
+    sustained-release-2-1: 43 limit misses on release 2.1
+
+The ``stall`` run holds the echo port with the last samples of line p in the
+device. Release 2.1's run required the waiting pulse p+2 to be accepted
+before the hold and ``load_ready`` and ``motion_ready`` low during it. At
+release 2.2 the waiting word is never accepted while lines p and p+1 are
+open, so ``load_ready`` is legitimately high, and the old check failed on the
+correct design (``pulse 9 read while 8 samples of line 7 were held
+(load_ready 1, motion_ready 0)``). The run now fails when the waiting word is
+accepted before or during the hold or ``motion_ready`` rises. The part of the
+old check that held ``load_ready`` low is gone and has no counterpart.
+
+The power check takes its activity from the workload run with
+``+case_alone``, which leaves the ``sustained`` case out, so power is measured
+on the pulses of 4,096 that release 2.0's goal was set on.
+
+A torn tap at a core reset
+--------------------------
+
+The core side of ``hemera_set_transfer`` (``ack``, ``valid``, ``q``) reset
+asynchronously, one flop at a time on the reset tree. With ``valid`` cleared
+after the edge at which ``rst_n`` fell and ``q`` before it, the convolver took
+a torn index and word as a pending tap and wrote it into the tap SRAM, which
+keeps its contents, one edge before the sampled reset cleared the enables. A
+zero-delay simulation clears both at once, so no RTL run showed it.
+
+The transfer's core side now resets from the sampled reset, and its request
+synchronizer has no reset, so every flop of it changes at clock edges alone.
+The same cause was looked for by the floorplan check's SRAM input rule,
+extended from two stages to four ahead of every memory that keeps its
+contents through a core reset: a flop four stages back reaches the pins one
+edge before the sampled reset has cleared the enables. The walk follows data
+pins and, through the clock gates, their enables. On release 2.1's slice it
+found 51 registers (``make sram-inputs-release-2-1``)::
+
+    u_taps.u_macro: register u_registers.u_transfer.valid$_DFF_PN0_, 3 stage(s) back, has an asynchronous reset
+    u_taps.u_macro: register u_bank_control.state\[0\]$_DFFE_PN0P_, 3 stage(s) back, has an asynchronous reset
+    u_taps.u_macro: register u_accumulator.end_2$_DFF_PN0_, 4 stage(s) back, has an asynchronous reset
+    FAIL sram-inputs: 51 fault(s), 217 SRAM input registers and 148 registers up to 4 stages ahead of retained SRAMs without asynchronous reset, 0 exempt
+
+Besides the transfer, the slice's bank states, its last write-back valid and
+its end marks reach the tap SRAM through the convolver's start. They can only
+turn a tap write into a read there, but the specification's rule names every
+register ahead of these memories, so they reset from the sampled reset too.
+At the top the rule found only the ready flops of the load and motion ports,
+which must fall with ``rst_n``. A handshake that they tear loses its beat or
+word or leaves the beat's own word undefined, since the load address resets
+from the sampled reset, so the check lists them as exempt with that reason.
+On release 2.2's floorplans::
+
+    PASS sram-inputs: 217 SRAM input registers and 148 registers up to 4 stages ahead of retained SRAMs without asynchronous reset, 0 exempt
+    PASS sram-inputs: 351 SRAM input registers and 1230 registers up to 4 stages ahead of retained SRAMs without asynchronous reset, 2 exempt
+
+A first request synchronizer with a synchronous reset was tried and dropped:
+the scan stage refused it, since its first stage fed the reset gate of the
+second rather than its D pin alone.
+
+Function
+--------
+
+``signoff run --only lock,design,bench,coverage,mutants`` on release 2.2's
+sources, in the working folder at ``cdbe914``, passed at both levels: 16 of
+16 bench items, coverage 3 of 3, mutants 2 of 2, with
+``bench_pulse_cycles`` 4,120 and ``bench_echo_latency_cycles`` 4,220. The
+survivors at the slice are four: a lane's ``imag_sum_q[36]`` stuck at 0, the
+tap SRAM's ``ren_q`` stuck at 1, bit 1 of ``state[acc_bank]`` stuck at 0 in
+the compare that gives ``slice_ready``, and the ring reset synchronizer's
+first stage stuck at 1. The third is in logic that release 2.2's acceptance
+rule makes hard to reach from the top: a word is accepted only once the bank
+that its pulse needs is free or about to be, so the slices' free-bank sample
+seldom decides when a pulse starts. No run of the bench was found that kills
+it, and it is listed as a weakness. The one survivor at the top is a clock
+gate's enable (``bcast_end`` stuck at 1 in slice 1's accumulator input gate).
+
+The first build
+---------------
+
+The slice was built in the working folder at 8 threads from the commit
+``7d6090f`` sources, from synthesis to GDS in 35 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup, slow
+     - hold, slow
+     - hold, fast
+   * - placement
+     - +0.503 ns
+     - −0.638 ns
+     - −0.877 ns
+   * - clock trees
+     - +0.249 ns
+     - +0.042 ns
+     - +0.031 ns
+   * - global route
+     - +0.060 ns
+     - +0.121 ns
+     - +0.080 ns
+   * - ECO, round 2
+     - +0.376 ns
+     - +0.142 ns
+     - +0.050 ns
+
+The clock tree gave a clk skew of 0.558 ns over 1,723 registers and 372 hold
+buffers (1.61% of the cell area). Global routing had no overflow, and the
+final database holds 30,092 cells of 381,430 um².
+
+Sign-off's logic checks on that database (``--only
+size,equiv,rtl,structure,crossings,sdc,exceptions``) failed ``equiv``,
+``rtl`` and ``crossings`` on one register::
+
+    fail clocks: 1 of 1799 registers' clocks and edges differ from the synthesised netlist: port_b_data[17]
+    fail unlisted/func: 5 crossings with no [[crossing]] entry: port_b_data[17] (ring_clk) to u_stream.g_entry[2].entry_data[17] (clk), ...
+
+The ECO stage moves a register that the tree builder left on an inner clock
+net to the nearest leaf of the same root, and it named every port root
+``port``, so the leaves of ``ring_clk`` counted as leaves of ``clk``::
+
+    clock: port_b_data\[17\]$_DFF_P_ moved from inner net clknet_4_13_0_clk to leaf net clknet_4_2__leaf_ring_clk, 55.6 um from its buffer
+
+The root now carries the port's name. Run again on the same detailed routes
+in a scratch folder, the stage moved the register to ``clknet_leaf_22_clk``,
+184.4 um from its buffer, and the five other moves were unchanged. Release
+2.0's moves, which its sign-off passed, all stayed on their own trees, so
+the nearest leaf that each takes is the same with the fix; ``make
+release-2`` was not run again to show it.
+
+The first release run
+---------------------
+
+``make release-2-2 THREADS=8`` on a fresh clone of ``2a1aa74`` was stopped
+at the slice's clock stage once the clock leaf fault above was found. A
+second fresh clone, of ``ce1f021`` with the fix, ran from 16:24 to 18:13 and
+ended with status 2:
+
+- ``hemera_slice_2_2``: SIGNOFF PASS (29 passed, recorded), and its release
+  bars passed (30 passed). Its figures were equal to the working folder's
+  build: setup +0.582 ns and hold +0.066 ns at sign-off, 12.152 mW.
+- ``hemera_2_2``: SIGNOFF FAIL on ``parasitics`` alone, 29 passed::
+
+      fail slow_1p08V_125C: 1 of 24287 loaded nets have no or partial parasitics (unrouted or open?): spare_9_tie_low_0_net
+
+- The flat timing and clock reports failed on the same net (``1 partly
+  annotated``), so the hand-off refused its missing flat reports.
+- The strict antenna deck found no marker on either merged GDS file, and
+  scan shift, hold buffers, utilization, TopMetal2 spacing and four-state
+  passed.
+
+``spare_9_tie_low_0_net`` ties the inputs of a spare group's four gates. Its
+routing, DRC and LVS were clean, but the extracted network of its branch to
+``spare_9_0/A`` (a Metal2 path from a junction up to the inverter's pin) was
+apart from the rest::
+
+    *RES
+    1 *29259:L_LO *21699:6 21.1968
+    ...
+    13 *29150:A *21699:65 21.1088
+
+The ECO stage now reads ``report_parasitic_annotation`` after each
+extraction, and a partly annotated net triggers a round. Routing the net
+anew, tried on the same detailed routes in a scratch folder, gave the same
+wires and the same split. A tie net's loads that the extraction left apart
+therefore move to the nearest other net of a tie cell of the same kind, with
+room under the spare groups' tie fanout of 8, and both nets are routed
+again. On the scratch run::
+
+    eco: 1 nets only partly extracted: spare_9_tie_low_0_net
+    eco: spare_9_0/A moved from spare_9_tie_low_0_net to spare_9_tie_low_1_net, only partly extracted
+    eco: after round 1, setup 0.184 ns, hold 0.049 ns, 0 antenna nets, ...
+
+The first form of the move failed on the spare cell's hold from repair
+(ODB-0370), which the stage now lifts for the move alone.
+
+The release run
+---------------
+
+The release run is reported below once it has ended.

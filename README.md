@@ -100,7 +100,7 @@ figure below comes from the release run of `015fa74`.
 | strict antenna deck, merged GDS | no gate over 200 | no marker on the 2.1 slice or top (nor on 2.0's) | `make strict-antenna-release-2-1` |
 | scan chains | unchanged, every chain shifts | 10 of 10 chains of the flat 2.1 top, 2 of 2 at the slice | scan shift check |
 | no unknown control output after reset | four-state | met on the patched RTL of both levels | four-state check |
-| pulse period and first echo, 4,096 scatterers | 4,400 cycles | 4,120 and 4,220 cycles | bench `workload` |
+| pulse period and first echo, 4,096 scatterers only | 4,400 cycles | 4,120 and 4,220 cycles; at other counts release 2.1 misses both, up to 7,331 and 7,431 cycles (run record Release 2.2) | bench `workload` |
 
 <img src="runs/hemera_2_1_eco.png" width="240" alt="Nets that release 2.1's ECO changed at the top, new nets in one colour and existing ones in another">
 
