@@ -259,4 +259,91 @@ The first form of the move failed on the spare cell's hold from repair
 The release run
 ---------------
 
-The release run is reported below once it has ended.
+``make release-2-2 THREADS=8`` ran on a fresh clone of ``2ed3b82`` with the
+locked files beside it and an empty ``build/``, from 18:36 to 20:15, and ended
+with status 2 after 1 h 39 min. The clone was moved forward twice while it
+ran, since the stage that changed had not yet started: to ``b84fcf8`` during
+the slice's detailed routing, and to ``9f5e0bc`` during the top's clock
+stage. Every stage before an ECO stage reads no file that those commits
+changed. The slice's ECO stage ran with ``b84fcf8``'s ``flow/eco.tcl``, which
+differs from ``9f5e0bc``'s only in the hold lifted for a tie load's move, a
+step that the slice never reached. The top's ECO stage and everything after
+it ran at ``9f5e0bc``. So the run is not one make of one commit from its
+start, and a release run of one commit is still to be made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``hemera_slice_2_2``, recorded
+     - SIGNOFF PASS, 29 passed (``record`` not applicable on the first row)
+   * - ``hemera_slice_2_2``, release bars
+     - SIGNOFF PASS, 30 passed, ``record`` 17 of 17
+   * - ``hemera_2_2``, recorded
+     - SIGNOFF PASS, 30 passed
+   * - ``hemera_2_2``, release bars
+     - SIGNOFF PASS, 31 passed, ``record`` 17 of 17
+   * - strict antenna deck, both merged GDS files
+     - 0 markers on each
+   * - scan shift
+     - 2 of 2 chains at the slice, 10 of 10 at the flat top
+   * - flat timing, both modes, slow and fast
+     - met: setup +0.183 ns, hold +0.141 ns slow and +0.050 ns fast
+   * - flat clock
+     - **FAIL**: clk skew inside each slice 0.896 ns against 0.8 ns at the
+       slow corner (the top 0.630 ns)
+   * - hold buffers
+     - slice 2.05%, top 3.35%, flat 2.31%
+   * - flat utilization
+     - 55.74% (report only)
+   * - TopMetal2 spacing, four-state
+     - pass
+   * - hand-off
+     - written, 73 files, manifest naming ``9f5e0bc``
+
+The top's ECO moved the inverter's input as on the scratch run::
+
+    eco: spare_9_0/A moved from spare_9_tie_low_0_net to spare_9_tie_low_1_net, only partly extracted
+    eco: after round 2, setup 0.183 ns, hold 0.050 ns, 0 antenna nets, 1 ports without a buffer, 1 pins over a capacitance, slew or fanout limit, 0 registers on inner clock nets
+
+Sign-off's figures against release 2.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 2.2
+   * - slice setup / hold
+     - +0.481 / +0.068 ns
+     - +0.582 / +0.066 ns
+   * - top setup / hold
+     - +0.235 / +0.059 ns
+     - +0.380 / +0.058 ns
+   * - slice power (goal 13.01 mW)
+     - 12.392 mW
+     - 12.152 mW
+   * - top power (goal 73.94 mW)
+     - 72.014 mW
+     - 70.979 mW
+   * - clock slew, slice / top
+     - 85.5 / 77.3 ps
+     - 64.7 / 84.9 ps
+   * - pulse period and first echo
+     - 4,120 and 4,220 cycles at 4,096 only
+     - 4,120 and 4,220 cycles, worst over every count
+
+The flat clock miss comes from the tap SRAM's clock lead on top of the
+register spread (sign-off's clock skew of the slice is 0.637 ns). The tap
+SRAM's clock pin arrives at 2.187 ns at the slow corner, 0.442 ns ahead of
+its 73 registers, as the clock stage aims it (``cts_sram_clock_lead``
+0.5 ns), and the latest register at 3.083 ns::
+
+    u_slice0   1728 sinks, clock input 0.978 ns, 2.187 to 3.083 ns, mean 2.776 ns, skew 0.896 ns
+               earliest u_slice0/u_taps.u_macro/A_CLK, latest u_slice0/u_accumulator.sum_2[0]$_DFF_P_/CLK
+
+Release 2.1's slice gave 0.740 ns with the same settings. A smaller tap SRAM
+lead, or the late accumulator registers pulled in, is the next step; each
+rebuilds the slice from its clock stage and the top after it, which did not
+fit in the time left.

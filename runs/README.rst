@@ -519,6 +519,25 @@ without the SRAMs and the slices.
      - DRC and LVS clean
      - 392,230
 
+   * - release 2.2, release run (``2ed3b82`` moved to ``9f5e0bc`` before the ECO stages)
+     - slice
+     - sign-off, recorded, SIGNOFF PASS (29 passed); release bar PASS (30 passed)
+     - +0.582
+     - 0
+     - +0.066
+     - 0
+     - DRC and LVS clean
+     - 381,409
+   * - release 2.2, release run
+     - top
+     - sign-off, recorded, SIGNOFF PASS (30 passed); release bar PASS (31 passed); flat clock missed (slice skew 0.896 ns)
+     - +0.380
+     - 0
+     - +0.058
+     - 0
+     - DRC and LVS clean
+     - 392,232
+
 The area of the first two placements is the synthesis estimate of the cells
 as the floorplan holds them. The records behind these rows are the pages on
 the choice of taps per cycle, on placed timing, on the slice's first clock

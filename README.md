@@ -10,13 +10,13 @@ range-slice partition with three SRAMs each.
 
 <img src="runs/hemera_routed.png" width="480" alt="Routed top, release 1.0, which releases 1.1 and 1.2 keep but for their ECO cells and wires">
 
-## Release 2.2, in progress
+## Release 2.2, not yet signed off
 
 Release 2.2 mends two defects of release 2.1 (design review, Defects in
 release 2.1). A motion word is now accepted only once at most one earlier line
 is still to leave the slices, so that with `echo_ready` high every first echo
 leaves within 4,400 cycles of its motion word and accepted words are at most
-4,400 cycles apart at every scatterer count; release 2.1 gave up to 7,035
+4,400 cycles apart at every scatterer count; release 2.1 gave up to 7,431
 cycles when short pulses queued. The settings transfers' core side and the
 slice's bank states reset from the sampled reset, so a core reset can no
 longer write a torn tap into the tap SRAM. REVISION reads 0x22. Both levels
@@ -25,6 +25,36 @@ and macro places, so release 2.2 drops into release 2.x's place in a chip. Its
 patches are in `eco/release_2_2/` and its levels are `hemera_slice_2_2` and
 `hemera_2_2`; `make release-2-2` builds and signs off both. Release 2.1's ECO
 scripts stay in use for `make release-2`.
+
+`make release-2-2 THREADS=8` on a fresh clone of `2ed3b82`, moved forward to
+`9f5e0bc` before the ECO stages that those commits changed (run record
+Release 2.2), gave SIGNOFF PASS at `hemera_slice_2_2` and `hemera_2_2`,
+recorded, with both release bars, and no strict antenna marker on either
+merged GDS file. **Release 2.2 is not signed off:** the own flat clock check
+finds a clk skew of 0.896 ns inside each slice against the specification's
+0.8 ns, from the tap SRAM's clock lead, and the release run was not one make
+of one commit. Every figure below is from that run at `9f5e0bc`.
+
+| target | limit | measured, release 2.2 | source |
+|---|---|---|---|
+| pulse period and first echo, every count from 0 to 4,096, `echo_ready` high | 4,400 cycles | 4,120 and 4,220 cycles (worst, at 4,096 back to back); short pulses 2,839 to 3,256 and at most 3,257 | bench `workload` with the `sustained` case, sign-off `bench` and `gatesim` |
+| release 2.2's workload run on release 2.1 | fails | 43 misses, up to 7,331 and 7,431 cycles | `make sustained-release-2-1` |
+| registers up to four stages ahead of a retained SRAM | no asynchronous reset | met at both levels, the two port ready flops exempt; release 2.1's slice fails with 51 | floorplan check `sram-inputs`, `make sram-inputs-release-2-1` |
+| REVISION at node 0 | reads 0x22 | as specified | bench `revision` |
+| power, slice, sustained workload | at most 13.01 mW | 12.152 mW | slice sign-off `power` |
+| power, top with four slices | at most 73.94 mW | 70.979 mW | top sign-off `power` |
+| core clock, slice, every mode and corner | 10 ns | setup +0.582 ns, hold +0.066 ns | slice sign-off |
+| core clock, top, every mode and corner | 10 ns | setup +0.380 ns, hold +0.058 ns | top sign-off |
+| core clock, flat, both modes, slow and fast | 10 ns | setup +0.183 ns; hold +0.141 ns slow, +0.050 ns fast | `make own-checks-release-2-2` (flat timing) |
+| skew inside the top and inside each slice | 0.8 ns | top 0.630 ns; **slice 0.896 ns, missed** | flat clock |
+| clock slew | 150 ps (sign-off, typical) | slice 64.7 ps, top 84.9 ps | sign-off `clocks` |
+| hold buffers | under 10% of cell area | slice 2.05%, top 3.35%, flat 2.31% | hold buffers check |
+| DRC, LVS, antennas, parasitics | clean, kit rule | clean at both levels | sign-off |
+| strict antenna deck, merged GDS | no gate over 200 | no marker at either level | `make strict-antenna-release-2-2` |
+| scan chains | every chain shifts | 10 of 10 at the flat top, 2 of 2 at the slice | scan shift check |
+| no unknown control output after reset | four-state | met on the patched RTL of both levels | four-state check |
+
+<img src="runs/hemera_2_2_routed.png" width="240" alt="Routed top, release 2.2">
 
 ## Release 3.0, in progress
 
