@@ -689,3 +689,8 @@ The bench runs of the same period:
      - 12 passed, 0 failed in 15 min 12 s
      -
      -
+   * - ``bash .ci/run`` on a fresh clone, empty HOME, machine otherwise idle
+     - ``2acc9da``
+     - 12 passed, 0 failed in 10 min 53 s
+     -
+     -

@@ -371,7 +371,8 @@ databases of release 2.2. It ends with a line `N passed, N failed`. Release
 3.0's function checks, flow and early sign-off and the four-state simulation
 of its patched RTL left CI with release 2.2: its sources still carry the
 defects that release 2.2 mends, and its slice fails the floorplan check's
-SRAM input rule.
+SRAM input rule. It gave 12 passed, 0 failed in 10 min 53 s on a fresh clone
+of commit `2acc9da` with an empty HOME, the machine otherwise idle.
 
 The full build and sign-off, outside CI (the run records Release 1.2 and Release 2.0, the release run, give the run times):
 
