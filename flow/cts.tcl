@@ -388,14 +388,28 @@ proc planned_groups {} {
     return $members
 }
 
-# Pad each SRAM's clock branch until the SRAM stands its lead ahead of its registers' mean
+# Aim of an SRAM's clock pins once the tree is balanced: its lead ahead of the mean of its registers
+# Where a level sets cts_sram_skew_limit, no SRAM stands further than that ahead of the level's latest register, so
+# that an SRAM's lead and the register spread together stay inside the level's skew limit. The first aim, before
+# the branches are balanced, takes the lead alone: there the latest register stood 0.2 ns later than after the
+# balance, and the limit put the slice's first SRAM bank 0.185 ns ahead of its registers instead of 0.43 ns.
+proc sram_goal {neighbours} {
+    global cts_sram_clock_lead
+    set goal [expr {[mean_arrival $neighbours] - $cts_sram_clock_lead}]
+    if {[info exists ::cts_sram_skew_limit]} {
+        set latest [tcl::mathfunc::max {*}[lmap pin [register_clock_pins clk] {late_arrival $pin}]]
+        set goal [expr {max($goal, $latest - $::cts_sram_skew_limit)}]
+    }
+    return $goal
+}
+
+# Pad each SRAM's clock branch until the SRAM stands at its aim
 proc reaim_srams {} {
-    global block sram_clock_terms sram_targets cts_sram_clock_lead
+    global block sram_clock_terms sram_targets
     foreach {name terms} $sram_clock_terms {
         set buffer [$block findInst sram_clock_buffer_[string map {. _} $name]]
         set pin [get_pins $name/[[[lindex $terms 0] getMTerm] getName]]
-        pad_until [list $pin] $buffer A [expr {[mean_arrival [dict get $sram_targets $name]] - $cts_sram_clock_lead}] \
-            [$buffer getName]
+        pad_until [list $pin] $buffer A [sram_goal [dict get $sram_targets $name]] [$buffer getName]
     }
 }
 
@@ -903,6 +917,20 @@ foreach {name terms} $sram_clock_terms {
         puts $report $line
         puts "clock: $line"
     }
+}
+if {[dict size $sram_clock_terms] > 0} {
+    set arrivals [lmap pin [register_clock_pins clk] {late_arrival $pin}]
+    foreach {name terms} $sram_clock_terms {
+        foreach term $terms {
+            lappend arrivals [late_arrival [get_pins $name/[[$term getMTerm] getName]]]
+        }
+    }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set line [format "clk with the SRAM clock pins, latency %.3f to %.3f ns, skew %.3f ns" $low $high \
+        [expr {$high - $low}]]
+    puts $report $line
+    puts "clock: $line"
 }
 foreach entry $block_taps {
     lassign $entry name clock
