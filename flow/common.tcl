@@ -92,6 +92,25 @@ proc with_test_ports_free {body} {
     return -options $options $result
 }
 
+# Repair antennas, with the marks of the nets that repair must leave lifted for the repair alone
+# The reset trees' nets are marked so that repair keeps their buffers (flow/reset_tree.tcl), and a marked net takes
+# no new connection: on release 2.2's top a diode on reset_core_net stopped the route stage (ODB-0373). A diode only
+# adds a load at a wire's end, and the reset report passes over diodes in a tree. The marks are put back after.
+proc repair_antennas_on_marked {args} {
+    set marked {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} {
+            lappend marked $net
+            $net setDoNotTouch 0
+        }
+    }
+    set code [catch {repair_antennas {*}$args} result options]
+    foreach net $marked {
+        $net setDoNotTouch 1
+    }
+    return -options $options $result
+}
+
 # Write the stage's database
 proc write_stage {stage} {
     write_db $::stage_dir/$stage.odb.partial

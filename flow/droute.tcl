@@ -37,7 +37,7 @@ antenna_ratios_tighten
 set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
 puts "droute: $antenna_nets nets with antenna violations"
 for {set round 1} {$antenna_nets > 0 && $round <= $route_antenna_rounds} {incr round} {
-    repair_antennas -ratio_margin $route_antenna_margin -iterations 1
+    repair_antennas_on_marked -ratio_margin $route_antenna_margin -iterations 1
     utl::teeStringBegin
     detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
     set messages [utl::teeStringEnd]

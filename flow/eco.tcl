@@ -429,7 +429,7 @@ proc repair_round {round setup hold} {
     }
     set antenna_nets [check_antennas]
     for {set antenna_round 1} {$antenna_nets > 0 && $antenna_round <= $route_antenna_rounds} {incr antenna_round} {
-        repair_antennas -ratio_margin $route_antenna_margin -iterations 1
+        repair_antennas_on_marked -ratio_margin $route_antenna_margin -iterations 1
         utl::teeStringBegin
         detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
         set messages [utl::teeStringEnd]

@@ -206,7 +206,7 @@ set messages [utl::teeStringEnd]
 
 # Repair antennas with diodes on the global routes
 # The margin leaves room for the longer wires that detailed routing draws.
-repair_antennas -ratio_margin $route_antenna_margin -iterations $route_antenna_iterations
+repair_antennas_on_marked -ratio_margin $route_antenna_margin -iterations $route_antenna_iterations
 check_placement -verbose
 
 # Read the overflow from the router's final congestion table
