@@ -3,6 +3,8 @@
 # Walk each domain's tree from its synchronizer's bypass, and fail where repair changed it
 # Every net of the tree must still be marked, every buffer on it must be one of the tree's own, and no net may drive
 # more than the fanout limit. Latency counts from the bypass output to each sink, at the slow corner.
+# Antenna diodes are counted apart from the fanout: they are the only cells that antenna repair may add to a tree's
+# net (flow/common.tcl, repair_antennas_on_marked), and their load is in the slews that the report gives.
 proc worst_slew {pins} {
     return [tcl::mathfunc::max {*}[lmap pin $pins {
         expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}}]]
@@ -32,6 +34,7 @@ foreach {domain synchronizer} $place_reset_synchronizers {
     set buffers 0
     set depth 0
     set widest 0
+    set diodes 0
     set inputs {}
     set sinks {}
     set faults {}
@@ -42,7 +45,14 @@ foreach {domain synchronizer} $place_reset_synchronizers {
             lappend faults "[$net getName] lost its mark"
         }
         set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
-        set widest [expr {max($widest, [llength $loads])}]
+        set fanout 0
+        foreach term $loads {
+            if {[[[$term getInst] getMaster] getName] ne $kit_diode} {
+                incr fanout
+            }
+        }
+        set widest [expr {max($widest, $fanout)}]
+        incr diodes [expr {[llength $loads] - $fanout}]
         foreach term $loads {
             set inst [$term getInst]
             if {[string match reset_${domain}* [$inst getName]]} {
@@ -65,8 +75,8 @@ foreach {domain synchronizer} $place_reset_synchronizers {
 
     # Report latency and slew, and fail on a changed tree
     set arrivals [lmap pin $sinks {expr {[get_property $pin arrival_max_rise] - $start_arrival}}]
-    set line [format "%-5s %4d sinks, %d buffers, %d levels, fanout %d at most, latency %.3f to %.3f ns,\
-        slew %.3f ns at the sinks and %.3f ns in the tree" $domain [llength $sinks] $buffers $depth $widest \
+    set line [format "%-5s %4d sinks, %d buffers, %d levels, fanout %d at most, %d diodes, latency %.3f to %.3f ns,\
+        slew %.3f ns at the sinks and %.3f ns in the tree" $domain [llength $sinks] $buffers $depth $widest $diodes \
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [worst_slew $sinks] [worst_slew $inputs]]
     puts $report $line
     puts "reset: $line"
