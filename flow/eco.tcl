@@ -313,7 +313,13 @@ proc repair_round {round setup hold} {
         clock_registers_to_leaves $::eco_clock_leaf_fanout
     }
     set_dont_use $eco_dont_use
+    if {[info exists ::eco_design_dont_use]} {
+        set_dont_use $::eco_design_dont_use
+    }
     with_test_ports_free {repair_design -cap_margin $eco_cap_margin -slew_margin $eco_cap_margin}
+    if {[info exists ::eco_design_dont_use]} {
+        unset_dont_use $::eco_design_dont_use
+    }
     set split 0
     foreach violator [capacitance_violators] {
         lassign $violator pin_name limit cap
