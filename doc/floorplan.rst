@@ -311,13 +311,26 @@ leaf of the same root with room under the fanout limit
 (``flow/clock_leaves.tcl``): one such register saw 151 ps of clock slew at
 the typical corner against sign-off's 150 ps.
 
+**SRAM lead within the skew limit.** Release 2.2's slice keeps every SRAM
+clock pin within 0.70 ns of its latest register once the tree is balanced
+(``cts_sram_skew_limit``): the tap SRAM, aimed 0.5 ns ahead of its 73
+registers, stood 0.913 ns ahead of the latest accumulator register after the
+clock stage, and 0.896 ns in the flat report against 0.8 ns. Its read paths
+had over 3.3 ns of setup slack at the slow corner, so its lead is cut to
+0.271 ns by two pads on its branch, and its input hold is left to hold
+repair. The clock stage reports the ``clk`` skew with the SRAM pins: 0.717 ns
+(run record Release 2.2).
+
 **Antenna diodes.** Before global routing, an ``sg13g2_antennanp`` is placed
 at every driven SRAM input pin, and beside each input port of the slice and
 each input pin of every slice at the top. After detailed routing and in
 the ECO stage, antennas are checked and repaired against the kit's
 cumulative ratio less 10% (``flow/antenna_margin.tcl``): the stricter deck
 read a hold delay cell's gate at 200.15 where the router's checker read
-196.29, and the checker's finding is what starts a repair. The stricter
+196.29, and the checker's finding is what starts a repair. The reset trees'
+nets are marked so that repair leaves their buffers; antenna repair lifts the
+marks for its own step, since a marked net takes no diode, and the reset
+report counts a tree's diodes apart from its fanout. The stricter
 antenna deck then runs on each level's merged GDS (``make
 strict-antenna-release-2``).
 

@@ -347,3 +347,155 @@ Release 2.1's slice gave 0.740 ns with the same settings. A smaller tap SRAM
 lead, or the late accumulator registers pulled in, is the next step; each
 rebuilds the slice from its clock stage and the top after it, which did not
 fit in the time left.
+
+The slice's skew and the release run of one commit
+---------------------------------------------------
+
+**The tap SRAM's lead.** The clock stage of the release run's slice had
+already shown the miss: with the SRAM clock pins, ``clk`` reached the slice's
+sinks from 1.587 ns (the tap SRAM) to 2.500 ns (the latest accumulator
+register), 0.913 ns, where the flat report later read 0.896 ns. The tap SRAM
+did not need its lead: its read paths kept 3.33 ns of setup slack at the slow
+corner, and its inputs' hold slack was 0.112 ns at the fast corner, which hold
+repair can take. The clock stage now keeps every SRAM clock pin within a set
+skew of the level's latest register once the tree is balanced
+(``cts_sram_skew_limit``, 0.70 ns at release 2.2's slice; released levels do
+not set it). On the release run's placed slice, in a scratch folder, the
+stage gave::
+
+    clock: sram_clock_buffer_u_taps_u_macro at 1.785 ns behind 2 pads, aimed at 1.800 ns
+    u_taps.u_macro/A_CLK       latency 1.788 ns, slew 0.059 ns, lead 0.271 ns over its registers (2.059 ns)
+    clk with the SRAM clock pins, latency 1.788 to 2.505 ns, skew 0.717 ns
+
+with 384 hold buffers against 372. A first form that also applied the limit
+at the first aim, before the branches are balanced, put bank A's clock pins
+0.185 ns ahead of their registers instead of 0.431 ns, since the latest
+register then stood 0.2 ns later than after the balance; the limit applies
+only once the tree is balanced (``17f4b2d``).
+
+**Two flow faults on the way.** Three release runs on fresh clones followed:
+
+- ``17f4b2d``: the slice built as above, and the top's route stage stopped
+  on ``[ERROR ODB-0373] Attempt to connect iterm to dont_touch net
+  reset_core_net``. The reset trees' nets are marked so that repair keeps
+  their buffers, and a marked net takes no diode. Antenna repair now lifts
+  the marks for its own step and puts them back (``b42f46e``). The reset
+  report then counted the diodes in a net's fanout (11 against the tree's
+  8), though its walk already passed over them as loads; it now counts them
+  apart (``3d65b28``). On that route stage, in a scratch folder::
+
+      reset: core   389 sinks, 65 buffers, 4 levels, fanout 8 at most, 4 diodes, latency 1.370 to 2.274 ns, slew 0.151 ns at the sinks and 0.962 ns in the tree
+
+- ``3d65b28``: the slice gave ``SIGNOFF PASS hemera_slice_2_2: 29 passed``
+  (power 12.168 mW, setup +0.530 ns, hold +0.060 ns). The top's ECO stage
+  ended at -1.620 ns of setup: its second round's design repair buffered
+  ``scan_en``'s path to the slices and the pipeline's ``cos_aspect`` fanout
+  through ``sg13g2_dlygate4sd3_1`` cells (1.4 to 1.6 ns each). The top's
+  final netlist held 22 such fanout buffers, and the first release run's 11,
+  all on paths with room until then. Both release 2.2 levels now keep the
+  delay cells out of the rounds' design repair and give them back to hold
+  repair (``eco_design_dont_use``, ``cc0c1c0``). The run was stopped.
+- ``cc0c1c0``: the release run below.
+
+**Release 2.0 and 2.1 at the clock stage change.** ``make release-2
+THREADS=8`` on a fresh clone of ``17f4b2d``, under ``nice -n 10`` beside the
+first of these runs, ended with status 0 after 2 h 4 min: release 2.0's
+slice and top databases gave the fingerprints recorded under
+``eco/release_2_1/``, and ``SIGNOFF PASS hemera_slice_2_1: 31 passed`` and
+``SIGNOFF PASS hemera_2_1: 32 passed`` with the release bars, the clone's
+records unchanged. The three later commits change only what a release 2.x
+level reaches when antenna repair meets a marked net, which would have
+stopped that run, and what a level that sets ``eco_design_dont_use`` gets;
+``make release-2`` was not run again on them. ``make release-1`` was not run
+this session.
+
+**The release run.** ``make release-2-2 THREADS=8`` on a fresh clone of
+``cc0c1c0`` with the locked files beside it and an empty ``build/`` started
+at 00:28:01 and built both levels. The top's ECO stage ended at -0.209 ns of
+setup: the second round's design repair put a buffer level into
+``scan_en``'s fanout (its fanout limit of 8 with the first round's diodes
+among the loads), and the max delay to the slices' ``scan_en`` missed, while
+setup repair runs in a round only when the round starts under its margin.
+The run was stopped in the top's sign-off. ``920ace2`` gives the top a third
+ECO round; the clone was moved to it and ``make release-2-2 THREADS=8`` ran
+again from 01:24:40. The stages run by the content of their inputs, so only
+the top's ECO stage and what follows ran again::
+
+    eco: after round 2, setup -0.209 ns, hold 0.051 ns, 1 antenna nets, 1 ports without a buffer, 2 pins over a capacitance, slew or fanout limit, 0 registers on inner clock nets
+    eco: after round 3, setup 0.175 ns, hold 0.051 ns, 1 antenna nets, 1 ports without a buffer, 3 pins over a capacitance, slew or fanout limit, 0 registers on inner clock nets
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``hemera_slice_2_2``, recorded
+     - SIGNOFF PASS, 29 passed
+   * - ``hemera_slice_2_2``, release bars
+     - SIGNOFF PASS, 30 passed, ``record`` 17 of 17
+   * - ``hemera_2_2``, recorded
+     - SIGNOFF PASS, 30 passed
+   * - ``hemera_2_2``, release bars
+     - SIGNOFF PASS, 31 passed, ``record`` 17 of 17
+   * - strict antenna deck, both merged GDS files
+     - 0 markers on each
+   * - scan shift
+     - 2 of 2 chains at the slice, 10 of 10 at the flat top
+   * - flat timing, both modes, slow and fast
+     - met: setup +0.271 ns, hold +0.131 ns slow and +0.038 ns fast
+   * - flat clock
+     - met: clk skew inside each slice 0.691 ns, the top 0.675 ns, at the
+       slow corner; the tap SRAM 0.251 ns ahead of its registers
+   * - hold buffers
+     - slice 2.09%, top 3.15%, flat 2.31%
+   * - flat utilization
+     - 55.76% (report only)
+   * - TopMetal2 spacing, four-state
+     - pass
+   * - hand-off
+     - written, 73 files, manifest naming ``920ace2``
+
+The flat clock report of each slice::
+
+    u_slice0   1728 sinks, clock input 0.960 ns, 2.368 to 3.059 ns, mean 2.751 ns, skew 0.691 ns
+
+Sign-off's figures against the first release run's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first release run (``9f5e0bc``)
+     - this run (``920ace2``)
+   * - slice setup / hold
+     - +0.582 / +0.066 ns
+     - +0.530 / +0.060 ns
+   * - top setup / hold
+     - +0.380 / +0.058 ns
+     - +0.292 / +0.059 ns
+   * - slice power (goal 13.01 mW)
+     - 12.152 mW
+     - 12.168 mW
+   * - top power (goal 73.94 mW)
+     - 70.979 mW
+     - 71.129 mW
+   * - clock skew (sign-off), slice / top
+     - 0.637 / 0.536 ns
+     - 0.622 / 0.547 ns
+   * - clock slew, slice / top
+     - 64.7 / 84.9 ps
+     - 58.1 / 75.9 ps
+   * - cell area, slice / top
+     - 381,409 / 392,232 um²
+     - 381,516 / 393,122 um²
+
+``runs/signoff.csv`` holds this run's rows for both 2.2 levels, and the
+routed pictures are this run's.
+
+Still open after this run: a make from a fresh clone of ``920ace2`` itself;
+``make release-2`` on the commits after ``17f4b2d`` and ``make release-1``
+on any commit of this session; the ECO rounds' design repair, which buffers
+nets whose fanout the diodes of the round before took over 8, in every
+release's flow; and the one antenna net and the pins over a capacitance,
+slew or fanout limit that the top's ECO stage leaves to sign-off, which
+passed them.

@@ -537,6 +537,51 @@ without the SRAMs and the slices.
      - 0
      - DRC and LVS clean
      - 392,232
+   * - release 2.2, release run on ``17f4b2d`` (SRAM skew limit)
+     - top
+     - route stage stopped: a diode on the core reset tree's marked net (ODB-0373)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+   * - release 2.2, release run on ``3d65b28``
+     - slice
+     - sign-off, recorded, SIGNOFF PASS (29 passed)
+     - +0.530
+     - 0
+     - +0.060
+     - 0
+     - DRC and LVS clean
+     - 381,516
+   * - release 2.2, release run on ``3d65b28``
+     - top
+     - ECO stage at -1.620 ns (delay cells as fanout buffers); stopped
+     - -1.620
+     - -10.144
+     - +0.050
+     - 0
+     - not read
+     - not read
+   * - release 2.2, release run (``cc0c1c0``, moved to ``920ace2`` before the top's ECO stage)
+     - slice
+     - sign-off, recorded, SIGNOFF PASS (29 passed); release bar PASS (30 passed); flat clock met (slice skew 0.691 ns)
+     - +0.530
+     - 0
+     - +0.060
+     - 0
+     - DRC and LVS clean
+     - 381,516
+   * - release 2.2, release run
+     - top
+     - sign-off, recorded, SIGNOFF PASS (30 passed); release bar PASS (31 passed); flat clock met (top skew 0.675 ns)
+     - +0.292
+     - 0
+     - +0.059
+     - 0
+     - DRC and LVS clean
+     - 393,122
 
 The area of the first two placements is the synthesis estimate of the cells
 as the floorplan holds them. The records behind these rows are the pages on
@@ -692,5 +737,10 @@ The bench runs of the same period:
    * - ``bash .ci/run`` on a fresh clone, empty HOME, machine otherwise idle
      - ``2acc9da``
      - 12 passed, 0 failed in 10 min 53 s
+     -
+     -
+   * - ``bash .ci/run`` on a fresh clone, empty HOME, under ``nice`` beside a release run
+     - ``cc0c1c0``
+     - 12 passed, 0 failed in 15 min 49 s
      -
      -

@@ -46,19 +46,19 @@ hemera_2_1,timed_endpoints,12420
 hemera_2_1,wire_length_um,1.73944e+06
 hemera_2_2,bench_echo_latency_cycles,4220
 hemera_2_2,bench_pulse_cycles,4120
-hemera_2_2,cell_area_um2,392232
+hemera_2_2,cell_area_um2,393122
 hemera_2_2,core_area_um2,7.1674e+06
 hemera_2_2,die_area_um2,7.58675e+06
-hemera_2_2,excepted_endpoints,1286
+hemera_2_2,excepted_endpoints,1296
 hemera_2_2,exceptions,10
-hemera_2_2,hold_slack_ns,0.05752
+hemera_2_2,hold_slack_ns,0.059032
 hemera_2_2,max_delays_ns,10
 hemera_2_2,period_ns,10
-hemera_2_2,power_mw,70.9788
-hemera_2_2,setup_slack_ns,0.380139
+hemera_2_2,power_mw,71.1286
+hemera_2_2,setup_slack_ns,0.292132
 hemera_2_2,synth_cells,17939
-hemera_2_2,timed_endpoints,12338
-hemera_2_2,wire_length_um,1.71998e+06
+hemera_2_2,timed_endpoints,12347
+hemera_2_2,wire_length_um,1.76434e+06
 hemera_metal,bench_echo_latency_cycles,4220
 hemera_metal,bench_pulse_cycles,4120
 hemera_metal,cell_area_um2,373917
@@ -136,16 +136,16 @@ hemera_slice_2_1,timed_endpoints,8228
 hemera_slice_2_1,wire_length_um,1.36135e+06
 hemera_slice_2_2,bench_echo_latency_cycles,4220
 hemera_slice_2_2,bench_pulse_cycles,4120
-hemera_slice_2_2,cell_area_um2,381409
+hemera_slice_2_2,cell_area_um2,381516
 hemera_slice_2_2,core_area_um2,1.10928e+06
 hemera_slice_2_2,die_area_um2,1.1302e+06
 hemera_slice_2_2,excepted_endpoints,614
 hemera_slice_2_2,exceptions,10
-hemera_slice_2_2,hold_slack_ns,0.066492
+hemera_slice_2_2,hold_slack_ns,0.059669
 hemera_slice_2_2,max_delays_ns,10
 hemera_slice_2_2,period_ns,10
-hemera_slice_2_2,power_mw,12.1522
-hemera_slice_2_2,setup_slack_ns,0.581712
+hemera_slice_2_2,power_mw,12.1683
+hemera_slice_2_2,setup_slack_ns,0.530481
 hemera_slice_2_2,synth_cells,29906
 hemera_slice_2_2,timed_endpoints,8084
-hemera_slice_2_2,wire_length_um,1.34082e+06
+hemera_slice_2_2,wire_length_um,1.3414e+06

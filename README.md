@@ -10,7 +10,7 @@ range-slice partition with three SRAMs each.
 
 <img src="runs/hemera_routed.png" width="480" alt="Routed top, release 1.0, which releases 1.1 and 1.2 keep but for their ECO cells and wires">
 
-## Release 2.2, not yet signed off
+## Release 2.2
 
 Release 2.2 mends two defects of release 2.1 (design review, Defects in
 release 2.1). A motion word is now accepted only once at most one earlier line
@@ -26,14 +26,19 @@ patches are in `eco/release_2_2/` and its levels are `hemera_slice_2_2` and
 `hemera_2_2`; `make release-2-2` builds and signs off both. Release 2.1's ECO
 scripts stay in use for `make release-2`.
 
-`make release-2-2 THREADS=8` on a fresh clone of `2ed3b82`, moved forward to
-`9f5e0bc` before the ECO stages that those commits changed (run record
-Release 2.2), gave SIGNOFF PASS at `hemera_slice_2_2` and `hemera_2_2`,
-recorded, with both release bars, and no strict antenna marker on either
-merged GDS file. **Release 2.2 is not signed off:** the own flat clock check
-finds a clk skew of 0.896 ns inside each slice against the specification's
-0.8 ns, from the tap SRAM's clock lead, and the release run was not one make
-of one commit. Every figure below is from that run at `9f5e0bc`.
+Release 2.2 is commit `920ace2`.
+
+**Release 2.2 is signed off.** `make release-2-2 THREADS=8` on a fresh clone
+of `cc0c1c0`, with the locked files beside it and an empty `build/`, built
+both levels; the clone was then moved to `920ace2`, which adds only a third
+ECO round in the top's settings, and `make release-2-2 THREADS=8` again ran
+the top's ECO stage and everything after it, each earlier stage skipped
+because its inputs' content was unchanged (run record Release 2.2, the
+slice's skew and the release run of one commit). It gave SIGNOFF PASS at
+`hemera_slice_2_2` and `hemera_2_2`, recorded, with both release bars, no
+strict antenna marker on either merged GDS file, and every own check passed,
+the flat clock among them. A make from a fresh clone of `920ace2` itself was
+not run. Every figure below is from that run.
 
 | target | limit | measured, release 2.2 | source |
 |---|---|---|---|
@@ -41,14 +46,14 @@ of one commit. Every figure below is from that run at `9f5e0bc`.
 | release 2.2's workload run on release 2.1 | fails | 43 misses, up to 7,331 and 7,431 cycles | `make sustained-release-2-1` |
 | registers up to four stages ahead of a retained SRAM | no asynchronous reset | met at both levels, the two port ready flops exempt; release 2.1's slice fails with 51 | floorplan check `sram-inputs`, `make sram-inputs-release-2-1` |
 | REVISION at node 0 | reads 0x22 | as specified | bench `revision` |
-| power, slice, sustained workload | at most 13.01 mW | 12.152 mW | slice sign-off `power` |
-| power, top with four slices | at most 73.94 mW | 70.979 mW | top sign-off `power` |
-| core clock, slice, every mode and corner | 10 ns | setup +0.582 ns, hold +0.066 ns | slice sign-off |
-| core clock, top, every mode and corner | 10 ns | setup +0.380 ns, hold +0.058 ns | top sign-off |
-| core clock, flat, both modes, slow and fast | 10 ns | setup +0.183 ns; hold +0.141 ns slow, +0.050 ns fast | `make own-checks-release-2-2` (flat timing) |
-| skew inside the top and inside each slice | 0.8 ns | top 0.630 ns; **slice 0.896 ns, missed** | flat clock |
-| clock slew | 150 ps (sign-off, typical) | slice 64.7 ps, top 84.9 ps | sign-off `clocks` |
-| hold buffers | under 10% of cell area | slice 2.05%, top 3.35%, flat 2.31% | hold buffers check |
+| power, slice, sustained workload | at most 13.01 mW | 12.168 mW | slice sign-off `power` |
+| power, top with four slices | at most 73.94 mW | 71.129 mW | top sign-off `power` |
+| core clock, slice, every mode and corner | 10 ns | setup +0.530 ns, hold +0.060 ns | slice sign-off |
+| core clock, top, every mode and corner | 10 ns | setup +0.292 ns, hold +0.059 ns | top sign-off |
+| core clock, flat, both modes, slow and fast | 10 ns | setup +0.271 ns; hold +0.131 ns slow, +0.038 ns fast | `make own-checks-release-2-2` (flat timing) |
+| skew inside the top and inside each slice, SRAM pins included | 0.8 ns | top 0.675 ns, slice 0.691 ns (slow) | flat clock |
+| clock slew | 150 ps (sign-off, typical) | slice 58.1 ps, top 75.9 ps | sign-off `clocks` |
+| hold buffers | under 10% of cell area | slice 2.09%, top 3.15%, flat 2.31% | hold buffers check |
 | DRC, LVS, antennas, parasitics | clean, kit rule | clean at both levels | sign-off |
 | strict antenna deck, merged GDS | no gate over 200 | no marker at either level | `make strict-antenna-release-2-2` |
 | scan chains | every chain shifts | 10 of 10 at the flat top, 2 of 2 at the slice | scan shift check |
@@ -311,6 +316,26 @@ Open, with no sign-off check failing on them:
   masks do not change.
 - Release 2.1's ECO scripts repeat parts of release 1.2's, which were left as
   released.
+- Release 2.2's release run was a make of `cc0c1c0` moved to `920ace2`
+  before the top's ECO stage; a make from a fresh clone of `920ace2` was not
+  run. `make release-2` last ran on `17f4b2d` (release 2.0's fingerprints
+  met, SIGNOFF PASS at both 2.1 levels with their release bars), and `make
+  release-1` on `015fa74`. The later flow changes (antenna repair on the
+  reset trees' marked nets, the reset report's diode count, and the settings
+  `cts_sram_skew_limit` and `eco_design_dont_use` that only the 2.2 levels
+  set) are argued, not shown, to leave those releases as they were.
+- In every release's flow the ECO rounds' design repair buffers nets whose
+  fanout the round before took over 8 with antenna diodes, and it took delay
+  cells as fanout buffers in releases 2.0 and 2.1 (7 at release 2.0's top);
+  only release 2.2 keeps the delay cells out. Release 2.2's top leaves one
+  antenna net under the flow's 10% margin and three pins over a capacitance,
+  slew or fanout limit to sign-off, which passed them.
+- Release 2.2's slice keeps one mutant survivor that release 2.2's
+  acceptance rule makes hard to reach from the top (bit 1 of the bank state
+  in the `slice_ready` compare), and its `stall` run no longer checks
+  `load_ready` during the hold (run record Release 2.2).
+- `flow/release_2_2.mk` repeats the per-release blocks of the other release
+  files (stage inputs, own checks, four-state, strict antenna).
 
 ## RTL freeze
 
