@@ -744,3 +744,8 @@ The bench runs of the same period:
      - 12 passed, 0 failed in 15 min 49 s
      -
      -
+   * - ``bash .ci/run`` on a fresh clone, empty HOME, machine otherwise idle
+     - ``34e9c29``
+     - 12 passed, 0 failed in 11 min 53 s
+     -
+     -
