@@ -266,8 +266,8 @@ run measures them with counts of 0 to 4,096 back to back and pulses of 4,096
 right behind short ones (HEMERA-RTS testbench). Its worst figures at P=3 are
 a first echo after 4,220 cycles and an interval of 4,120 cycles, both at
 N = 4,096 back to back. A short pulse gives its first echo after at most
-3,257 cycles and is accepted 2,839 cycles after its predecessor, or 3,256
-directly behind a pulse of 4,096.
+3,257 cycles, and short pulses offered back to back are accepted at most
+3,256 cycles apart.
 
 At N = 4,096 the first echo leaves about N + D + 64 + P cycles after the
 motion word, provided that the previous line has left by then. At P=2 it has
@@ -331,9 +331,11 @@ described under Resets, or has no reset, so a reset asserted during a write
 never corrupts another word. An asynchronous clear can land on either side of
 the edge at which ``rst_n`` falls and tear a word, and the sampled reset
 clears the enables by the third edge after that one. The exceptions are the
-ready flops of the load and motion ports, which must fall with ``rst_n``. A
-handshake that they tear loses its beat or word, or leaves the beat's own word
-undefined, since the load address resets from the sampled reset.
+ready flops of the load and motion ports, which must fall with ``rst_n``, and
+each slice's ``slice_ready`` flop, which reaches the scatterer banks through
+one flop of the pulse control and can at most start a read. A handshake that
+the port ready flops tear loses its beat or word, or leaves the beat's own
+word undefined, since the load address resets from the sampled reset.
 Every scatterer or table word whose last beat was accepted before ``rst_n``
 falls is written. A beat offered in the ``clk`` cycle in which ``rst_n`` falls
 may be lost, and its word is then undefined. The slice banks are swept to zero

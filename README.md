@@ -42,9 +42,9 @@ not run. Every figure below is from that run.
 
 | target | limit | measured, release 2.2 | source |
 |---|---|---|---|
-| pulse period and first echo, every count from 0 to 4,096, `echo_ready` high | 4,400 cycles | 4,120 and 4,220 cycles (worst, at 4,096 back to back); short pulses 2,839 to 3,256 and at most 3,257 | bench `workload` with the `sustained` case, sign-off `bench` and `gatesim` |
+| pulse period and first echo, every count from 0 to 4,096, `echo_ready` high | 4,400 cycles | 4,120 and 4,220 cycles (worst, at 4,096 back to back); short pulses accepted at most 3,256 cycles apart, first echo at most 3,257 | bench `workload` with the `sustained` case, sign-off `bench` and `gatesim` |
 | release 2.2's workload run on release 2.1 | fails | 43 misses, up to 7,331 and 7,431 cycles | `make sustained-release-2-1` |
-| registers up to four stages ahead of a retained SRAM | no asynchronous reset | met at both levels, the two port ready flops exempt; release 2.1's slice fails with 51 | floorplan check `sram-inputs`, `make sram-inputs-release-2-1` |
+| registers up to four stages ahead of a retained SRAM | no asynchronous reset | met at both levels, the two port ready flops exempt; each slice's `slice_ready` flop, also exempt in the specification, lies across the slice boundary, out of the check's reach; release 2.1's slice fails with 51 | floorplan check `sram-inputs`, `make sram-inputs-release-2-1` |
 | REVISION at node 0 | reads 0x22 | as specified | bench `revision` |
 | power, slice, sustained workload | at most 13.01 mW | 12.168 mW | slice sign-off `power` |
 | power, top with four slices | at most 73.94 mW | 71.129 mW | top sign-off `power` |
