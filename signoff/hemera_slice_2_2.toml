@@ -20,6 +20,12 @@ max = 13.01
 [power]
 workload = "test=workload +case_alone"
 
+# The slice alone through its own ports, for slice_ready between end tokens and the ring's reset release
+[[extra_bench]]
+top = "hemera_slice_tb"
+files = ["tests/slice/hemera_slice_tb.sv"]
+plusargs = ["+test=steady +slice=1", "+test=stall +slice=3", "+test=reset +slice=2"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hemera_slice/func.sdc"]
