@@ -152,9 +152,25 @@ the compare that gives ``slice_ready``, and the ring reset synchronizer's
 first stage stuck at 1. The third is in logic that release 2.2's acceptance
 rule makes hard to reach from the top: a word is accepted only once the bank
 that its pulse needs is free or about to be, so the slices' free-bank sample
-seldom decides when a pulse starts. No run of the bench was found that kills
-it, and it is listed as a weakness. The one survivor at the top is a clock
-gate's enable (``bcast_end`` stuck at 1 in slice 1's accumulator input gate).
+seldom decides when a pulse starts. No run of the top's bench was found that
+kills it. The one survivor at the top is a clock gate's enable (``bcast_end``
+stuck at 1 in slice 1's accumulator input gate).
+
+The slice testbench (HEMERA-RTS testbench, Slice testbench) drives the slice
+alone and checks ``slice_ready`` in every cycle against the bank for the next
+pulse. Sign-off runs it as an extra bench of ``hemera_slice_2_2``, in the
+coverage and mutant checks only. ``signoff run --only
+lock,design,bench,coverage,mutants`` at ``08a3ede`` passed, and its mutant
+check caught the ``slice_ready`` compare and the ring synchronizer's first
+stage in the ``steady`` run. It caught 28 of 30 over all modules (26 of 30 by
+the top's bench alone, which is what binds at a release) and 20 of 20 in
+control logic. ``imag_sum_q[36]`` and ``ren_q`` still survive. On a scratch
+copy of the patched sources with the compare changed, every run of the slice
+testbench failed::
+
+    [6685] ERROR slice_ready 1 after the token of line 1, with 128 samples of line 0 still to leave
+    [9460] ERROR slice_ready 1 after the token of line 2, with 128 samples of line 1 still to leave
+    BENCH FAIL
 
 The first build
 ---------------

@@ -749,3 +749,14 @@ The bench runs of the same period:
      - 12 passed, 0 failed in 11 min 53 s
      -
      -
+   * - ``bash .ci/run`` on a fresh clone, empty HOME, under ``nice`` beside two release runs
+     - ``726926f``
+     - 12 passed, 0 failed in 12 min 53 s
+     -
+     -
+   * - ``signoff --only lock,design,bench,coverage,mutants``, release 2.2 slice with the slice testbench
+     - ``08a3ede``
+     - 16 of 16 bench items, coverage 3 of 3, mutants 2 of 2 (28/30 and
+       20/20; 26/30 by the top's bench alone)
+     - 4,120
+     - 4,220

@@ -330,10 +330,11 @@ Open, with no sign-off check failing on them:
   only release 2.2 keeps the delay cells out. Release 2.2's top leaves one
   antenna net under the flow's 10% margin and three pins over a capacitance,
   slew or fanout limit to sign-off, which passed them.
-- Release 2.2's slice keeps one mutant survivor that release 2.2's
-  acceptance rule makes hard to reach from the top (bit 1 of the bank state
-  in the `slice_ready` compare), and its `stall` run no longer checks
-  `load_ready` during the hold (run record Release 2.2).
+- Release 2.2's slice keeps a mutant survivor of the top's bench that
+  release 2.2's acceptance rule makes hard to reach from the top (bit 1 of the
+  bank state in the `slice_ready` compare). The slice testbench catches it,
+  but only the top's bench binds at a release. Release 2.2's `stall` run no
+  longer checks `load_ready` during the hold (run record Release 2.2).
 - `flow/release_2_2.mk` repeats the per-release blocks of the other release
   files (stage inputs, own checks, four-state, strict antenna).
 
